@@ -1,0 +1,145 @@
+# ==============================================================================
+# bvsp.toml : sign-off configuration of the BVSP unit
+# ==============================================================================
+
+include = "signoff/bvsp.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/bvsp/synth/bvsp.v"
+odb   = "build/bvsp/final/bvsp.odb"
+gds   = "build/bvsp/final/bvsp.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+# The register port and the release of rst_n are bounded to one period.
+[timing]
+max_delay_ns = 1.0
+
+# rst_n comes from a flop of the SoC on clk and reaches the seven handshake
+# and status outputs through AND gates. Its budget leaves 270 ps inside the
+# block on the way to the AXI4 outputs, whose own budget is 550 ps.
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func", "mbist", "shift"]
+input_ns = [0.0, 0.150]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's model ORs each write into the old word, so the project's own
+# model with ordinary writes stands in for it.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into eight chains on the placed database, and scan_enable low keeps every chain in functional mode"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
+
+# test_mode bypasses the synchronizer, so the tester's rst_n reaches the
+# synchronous resets directly.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in scan the tester drives rst_n as a synchronous input, changed only between scan cycles of 10 ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+reason = "four-phase request of the SoC's register master, acted on by level after two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held by the register master while reg_req is high, and captured only once the synchronized request is seen"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arsize", "m_axi_arburst"]
+reason = "every fill is an INCR burst of 16-byte beats, so ARSIZE and ARBURST are tied"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The SoC's bumps are taken as 16 um square pads in rows 50 um apart, from
+# y = 25 um in die coordinates, with VDD under x = 25 + 50k um and VSS under
+# x = 50 + 50k um, so each rail's bumps stand 50 um apart both ways. An M9
+# strap of the pad's net runs under every pad, and is fed at four points 4 um
+# apart along the pad.
+[power]
+sources.VDD = [
+  ["M9",  25.0,  19.0], ["M9",  25.0,  23.0], ["M9",  25.0,  27.0], ["M9",  25.0,  31.0],
+  ["M9",  75.0,  19.0], ["M9",  75.0,  23.0], ["M9",  75.0,  27.0], ["M9",  75.0,  31.0],
+  ["M9", 125.0,  19.0], ["M9", 125.0,  23.0], ["M9", 125.0,  27.0], ["M9", 125.0,  31.0],
+  ["M9", 175.0,  19.0], ["M9", 175.0,  23.0], ["M9", 175.0,  27.0], ["M9", 175.0,  31.0],
+  ["M9", 225.0,  19.0], ["M9", 225.0,  23.0], ["M9", 225.0,  27.0], ["M9", 225.0,  31.0],
+  ["M9",  25.0,  69.0], ["M9",  25.0,  73.0], ["M9",  25.0,  77.0], ["M9",  25.0,  81.0],
+  ["M9",  75.0,  69.0], ["M9",  75.0,  73.0], ["M9",  75.0,  77.0], ["M9",  75.0,  81.0],
+  ["M9", 125.0,  69.0], ["M9", 125.0,  73.0], ["M9", 125.0,  77.0], ["M9", 125.0,  81.0],
+  ["M9", 175.0,  69.0], ["M9", 175.0,  73.0], ["M9", 175.0,  77.0], ["M9", 175.0,  81.0],
+  ["M9", 225.0,  69.0], ["M9", 225.0,  73.0], ["M9", 225.0,  77.0], ["M9", 225.0,  81.0],
+  ["M9",  25.0, 119.0], ["M9",  25.0, 123.0], ["M9",  25.0, 127.0], ["M9",  25.0, 131.0],
+  ["M9",  75.0, 119.0], ["M9",  75.0, 123.0], ["M9",  75.0, 127.0], ["M9",  75.0, 131.0],
+  ["M9", 125.0, 119.0], ["M9", 125.0, 123.0], ["M9", 125.0, 127.0], ["M9", 125.0, 131.0],
+  ["M9", 175.0, 119.0], ["M9", 175.0, 123.0], ["M9", 175.0, 127.0], ["M9", 175.0, 131.0],
+  ["M9", 225.0, 119.0], ["M9", 225.0, 123.0], ["M9", 225.0, 127.0], ["M9", 225.0, 131.0],
+]
+sources.VSS = [
+  ["M9",  50.0,  19.0], ["M9",  50.0,  23.0], ["M9",  50.0,  27.0], ["M9",  50.0,  31.0],
+  ["M9", 100.0,  19.0], ["M9", 100.0,  23.0], ["M9", 100.0,  27.0], ["M9", 100.0,  31.0],
+  ["M9", 150.0,  19.0], ["M9", 150.0,  23.0], ["M9", 150.0,  27.0], ["M9", 150.0,  31.0],
+  ["M9", 200.0,  19.0], ["M9", 200.0,  23.0], ["M9", 200.0,  27.0], ["M9", 200.0,  31.0],
+  ["M9", 250.0,  19.0], ["M9", 250.0,  23.0], ["M9", 250.0,  27.0], ["M9", 250.0,  31.0],
+  ["M9",  50.0,  69.0], ["M9",  50.0,  73.0], ["M9",  50.0,  77.0], ["M9",  50.0,  81.0],
+  ["M9", 100.0,  69.0], ["M9", 100.0,  73.0], ["M9", 100.0,  77.0], ["M9", 100.0,  81.0],
+  ["M9", 150.0,  69.0], ["M9", 150.0,  73.0], ["M9", 150.0,  77.0], ["M9", 150.0,  81.0],
+  ["M9", 200.0,  69.0], ["M9", 200.0,  73.0], ["M9", 200.0,  77.0], ["M9", 200.0,  81.0],
+  ["M9", 250.0,  69.0], ["M9", 250.0,  73.0], ["M9", 250.0,  77.0], ["M9", 250.0,  81.0],
+  ["M9",  50.0, 119.0], ["M9",  50.0, 123.0], ["M9",  50.0, 127.0], ["M9",  50.0, 131.0],
+  ["M9", 100.0, 119.0], ["M9", 100.0, 123.0], ["M9", 100.0, 127.0], ["M9", 100.0, 131.0],
+  ["M9", 150.0, 119.0], ["M9", 150.0, 123.0], ["M9", 150.0, 127.0], ["M9", 150.0, 131.0],
+  ["M9", 200.0, 119.0], ["M9", 200.0, 123.0], ["M9", 200.0, 127.0], ["M9", 200.0, 131.0],
+  ["M9", 250.0, 119.0], ["M9", 250.0, 123.0], ["M9", 250.0, 127.0], ["M9", 250.0, 131.0],
+]
