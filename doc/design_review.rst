@@ -1,0 +1,180 @@
+=========================
+BVSP unit design review
+=========================
+
+1 Architecture review
+=====================
+
+The architecture was reviewed against the requirements before design work
+began, by reviewers who had no part in it. Each finding was shown with a
+concrete failing case, and the architecture was fixed before the RTL was
+written. Table 1 gives the findings, their fixes and the test or run that
+covers each. Bench runs are named by their ``+test`` argument, and "planned"
+marks a check that does not exist yet.
+
+.. list-table:: Table 1  Findings of the architecture review
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - ``pu_y`` = 0 with ``dv_y`` = -4 gives y0 = -1 and clamped rows 0, 2, 3
+       and 6, so one read sends two addresses to the same depth banks. The
+       bottom edge fails alike.
+     - high
+     - Rows are clamped at issue, and the read schedule pairs them by parity
+       with a third read where needed. The chain then reaches 6 cycles.
+     - ``edges`` run (``dv_y`` = -4, -20, 4, 20 on the top and bottom rows),
+       intake bank assertion, chain-length assertion
+   * - DR2
+     - A list 0 row pair hits and drains while its list 1 partner misses, so
+       the averager loses the pair.
+     - high
+     - A sub-block starts only when the tiles of both lists are present.
+     - ``directed`` run (list 1 miss at 40 cycles and more), averager
+       partner assertion
+   * - DR3
+     - A blocking texture cache at 100 cycles of latency gives 7.6 M regions/s
+       with two views, against 23.33 M.
+     - high
+     - 16-entry request queue, probe on entry, pending lines filled at once,
+       pinned lines, fills into idle banks, depth probe one region ahead.
+     - ``workload`` run (rates with misses at 100 and 200 cycles), Murphi
+       lookup model
+   * - DR4
+     - An error beat on beat 2 closed burst A early, so beats 3 to 7 filled
+       the next burst of the same ID.
+     - medium
+     - An error marks the fill failed, the fill ends only at RLAST, and the
+       line is left invalid after use.
+     - ``directed`` and ``registers`` runs (planted error beat), Murphi fill
+       model (its replay of the old rule fails)
+   * - DR5
+     - A tag valid bit behind a closed clock gate is never reset, and a false
+       hit sends random data out.
+     - high
+     - The synchronized reset is ORed into the enable of every gate whose
+       flops have a reset.
+     - four-state run with the gate latches closed at start, and netlist
+       query of the gate enables (both planned)
+   * - DR6
+     - After a memory test, commands hit on stale tags and output the test
+       pattern.
+     - high
+     - The test clears every valid bit and the pseudo-LRU state, and marks
+       the table not loaded.
+     - ``mbist`` and ``directed`` runs (same commands refetch every tile)
+   * - DR7
+     - Back-to-back commands keep the unit busy and a one-cycle start pulse
+       is lost.
+     - medium
+     - The start is latched, lowers ``cmd_ready``, drains the accepted
+       commands and then runs.
+     - ``directed`` run (start as a pulse and as a level in mid-command)
+   * - DR8
+     - ``rst_n`` falls just after an edge, ``cmd_ready`` stays high to the next
+       edge and a command is dropped. A stopped clock leaves the outputs
+       random.
+     - medium
+     - The seven handshake and status outputs are ANDed with the
+       asynchronously asserted reset.
+     - ``reset`` run (random assertion point, clock stopped in reset)
+   * - DR9
+     - The south row east of the service gap was wider than half the core,
+       so the clock entry fell on luma 4.
+     - medium
+     - The south row order was changed so that the gap is centred on the edge.
+     - floorplan check in CI (planned)
+   * - DR10
+     - ``dv_y`` = -8400 on the bottom row wrapped in a 14-bit field and read
+       the wrong rows.
+     - medium
+     - 9-bit positions and a 16-bit ``dv_y``.
+     - ``edges`` run (``dv_y`` = -8400 and the field limits)
+   * - DR11
+     - The table read cycle with clamping came to about 1,065 ps at SS.
+     - medium
+     - The chain ends at the reference position, clamping moves after the
+       queue, and the address unit sits beside the table.
+     - SS timing of the table read path after first placement (planned)
+   * - DR12
+     - A reset of the unit alone left 5 beats of a luma fill to arrive at the
+       next fill of ID 1.
+     - medium
+     - None in logic. The interconnect port is reset with the unit, and a
+       reset of the unit alone is outside the interface contract.
+     - ``reset`` run (AXI responder reset with the unit, reset in mid-burst)
+   * - DR13
+     - Hold at 1,258 macro inputs was short by up to 85 ps and unbudgeted.
+       Placed after the test multiplexers it adds up to 200 ps to setup.
+     - medium
+     - Up to 8,000 hold buffers budgeted, placed ahead of the test
+       multiplexers, each macro clock pin on its collar's leaf.
+     - FF hold in all modes after the clock tree, buffer count (planned)
+   * - DR14
+     - The 51 mW of the macros, fed only at the bump points, scales from a
+       known ASAP7 point to about 5% IR drop over the macro rows.
+     - high
+     - Sources on the M9 strap segments under the bump pads, and a denser M8
+       and M9 mesh over the macro rows.
+     - sign-off IR run with 3 mW a macro and the workload activity (planned)
+   * - DR15
+     - M6 and M8 are both horizontal, so M8 straps not over an M6 strap of
+       their net float down to M9 only.
+     - medium
+     - Sparse vertical M7 straps join M6 to M8.
+     - power grid check on the floorplan in CI, then the IR run (planned)
+
+2 Second review
+===============
+
+A second review of the architecture, made after the findings of table 1 were
+fixed, found the five cases of table 2.
+
+.. list-table:: Table 2  Findings of the second review
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The shift mode held ``scan_enable`` at 1, so the scan capture paths were
+       timed in no mode.
+     - medium
+     - The shift mode holds ``test_mode`` at 1 and leaves ``scan_enable``
+       free, so shift and capture are both timed.
+     - shift SDC, and shift-mode sign-off timing (planned)
+   * - R2-2
+     - Disparity table writes during the memory test were acknowledged but
+       lost when the test overwrote the table.
+     - high
+     - Writes stay pending and unacknowledged until the test is done, and the
+       table is marked not loaded before they are performed.
+     - ``registers`` run (full table load during a test)
+   * - R2-3
+     - Cached tiles of the previous picture could hit after a picture change.
+     - high
+     - Base and size writes invalidate both caches, and software invalidates
+       before each picture.
+     - ``registers`` run (size and base writes refetch)
+   * - R2-4
+     - The asynchronous reset could change handshake outputs inside a running
+       neighbour's setup window.
+     - medium
+     - The SoC asserts ``rst_n`` from a flop on ``clk`` while the clock runs,
+       and that edge is timed through the AND gates.
+     - SDC of every mode (``rst_n`` input delay), ``reset`` run
+   * - R2-5
+     - A short reset during a register access could leave the master's
+       synchronizer holding an old acknowledge, a false one for its next access.
+     - medium
+     - The master abandons its access on ``rst_n``, and the reset is held
+       until ``reg_req`` is low and the master's synchronizer has cleared.
+     - ``reset`` run (reset in each phase of a register access)

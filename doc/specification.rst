@@ -1,0 +1,896 @@
+=============================
+BVSP unit specification
+=============================
+
+1 Design
+========
+
+The BVSP unit forms the backward view-synthesis prediction of 3D-HEVC dependent
+views for one decoder pipeline of the XR display SoC, which holds two pipelines
+and one unit in each. It takes prediction-unit commands from the motion-vector
+stage, reads the depth of a reference view, turns it into a horizontal disparity
+for each 8x4 or 4x8 sub-block, fetches the reference texture through a cache,
+interpolates luma and 4:2:0 chroma, and sends 8-bit prediction samples to
+reconstruction.
+
+The unit is one flat block, ``bvsp`` (top module and sign-off level of the same
+name), in ASAP7 with one core clock ``clk`` at 1.0 GHz at the SS corner (0.63 V,
+100 C). It contains 17 ``fakeram_256x64`` macros and about 50,000 cells, with no
+hardened partition. Samples are 8 bits, chroma is 4:2:0, pictures are at most
+4096 x 4096 luma samples, and the vertical disparity of view synthesis is zero,
+so every texture filter is horizontal.
+
+The ports, command and output formats, register map, and the outcome of every
+meeting of requests are given in the interface specification (BVSP unit
+interface). The integration notes give what the SoC must provide.
+
+2 Function
+==========
+
+The reference model and the RTL compute exactly the function of this section.
+Arithmetic is on signed integers, ``>>>`` is an arithmetic right shift, and
+``clip8(v) = min(max(v, 0), 255)``.
+
+2.1 Pictures
+------------
+
+A picture is W x H luma samples, with W and H multiples of 8 from 16 to 4096.
+A depth picture has the size of its texture (W x H samples of 8 bits). Chroma
+is W/2 x H/2 samples of Cb and of Cr, 8 bits each. Four views (0 to 3) can be
+referenced, each with its own luma, chroma and depth picture in system memory.
+
+2.2 Prediction units and regions
+--------------------------------
+
+A command describes one prediction unit (PU). Its fields are given in table 2
+of the interface specification. The PU is
+
+* ``xP = 8 * pu_x`` and ``yP = 8 * pu_y``,
+* ``wP = 8 * (pu_width + 1)`` and ``hP = 8 * (pu_height + 1)``.
+
+A command must satisfy ``xP + wP <= W`` and ``yP + hP <= H``. A command outside
+this limit still gives exactly four beats for each region, with unspecified
+sample values, and never hangs the unit. A command with ``use_l0`` and
+``use_l1`` both 0 gives no beats, reads no memory and sets the status bit
+EMPTY_COMMAND.
+
+The PU is walked in 8x8 regions in raster order. For ``ry`` from 0 to
+``hP/8 - 1`` and, inside it, ``rx`` from 0 to ``wP/8 - 1``, the region lies at
+``(xR, yR) = (xP + 8 rx, yP + 8 ry)``.
+
+2.3 Depth block and split
+-------------------------
+
+The depth block of a region is read from the picture of view ``depth_view`` at
+
+* ``xD = xR + ((dv_x + 2) >>> 2)``,
+* ``yD = yR + ((dv_y + 2) >>> 2)``,
+
+Every sample is clamped into the picture on its own (HEVC 8.5.3.3.3), so
+
+``d(i, j) = depth[depth_view][clampY(yD + j)][clampX(xD + i)]``, for i and j
+from 0 to 7, where ``clampX(v) = min(max(v, 0), W - 1)`` and ``clampY`` uses
+``H - 1``.
+
+The corners are ``TL = d(0,0)``, ``TR = d(7,0)``, ``BL = d(0,7)`` and
+``BR = d(7,7)``. The region is split 8x4 (two sub-blocks 8 wide and 4 tall)
+when ``(TL < BR) == (TR < BL)``, and 4x8 (two sub-blocks 4 wide and 8 tall)
+otherwise.
+
+Table 1 gives the maximum of each sub-block, which is taken over four depth
+samples.
+
+.. table:: Table 1  Sub-block depth maxima
+
+   =====  =========  ==================================================
+   split  sub-block  maximum
+   =====  =========  ==================================================
+   8x4    0          ``max(d(0,0), d(7,0), d(0,3), d(7,3))``
+   8x4    1          ``max(d(0,4), d(7,4), d(0,7), d(7,7))``
+   4x8    0          ``max(d(0,0), d(3,0), d(0,7), d(3,7))``
+   4x8    1          ``max(d(4,0), d(7,0), d(4,7), d(7,7))``
+   =====  =========  ==================================================
+
+The origin ``(xS, yS)`` of sub-block 0 is ``(xR, yR)``. Sub-block 1 lies at
+``(xR, yR + 4)`` for an 8x4 split and at ``(xR + 4, yR)`` for a 4x8 split. A
+sub-block is ``wS x hS`` luma samples (8 x 4 or 4 x 8).
+
+2.4 Disparity
+-------------
+
+The disparity of list L (0 or 1) for a sub-block is
+``disp = table[max][view_lL]``, a signed 16-bit value in quarter luma samples.
+The table has 256 words of 64 bits, addressed by the depth maximum, and bits
+``16v + 15 : 16v`` of a word hold the disparity of view v.
+
+2.5 Luma interpolation
+----------------------
+
+For list L, row r (0 to ``hS - 1``) and column c (0 to ``wS - 1``) of the
+sub-block,
+
+* ``xInt = xS + c + (disp >>> 2)`` and ``frac = disp & 3``,
+* ``s(k) = luma[view_lL][yS + r][clampX(xInt - 3 + k)]`` for k from 0 to 7,
+* ``p = sum over k of fL[frac][k] * s(k)``.
+
+Table 2 gives the luma coefficients.
+
+.. table:: Table 2  Luma filter coefficients fL
+
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+   frac  k=0   k=1   k=2   k=3   k=4   k=5   k=6   k=7
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+   0        0     0     0    64     0     0     0     0
+   1       -1     4   -10    58    17    -5     1     0
+   2       -1     4   -11    40    40   -11     4    -1
+   3        0     1    -5    17    58   -10     4    -1
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+2.6 Chroma interpolation
+------------------------
+
+The chroma sub-block has its origin at ``(xS/2, yS/2)`` and is
+``wS/2 x hS/2`` samples. Cb and Cr are filtered alike. For list L, chroma row r
+and column c,
+
+* ``xIntC = xS/2 + c + (disp >>> 3)`` and ``fracC = disp & 7``,
+* ``s(k) = chroma[view_lL][yS/2 + r][clampXC(xIntC - 1 + k)]`` for k from 0
+  to 3, with ``clampXC`` into 0 to ``W/2 - 1``,
+* ``p = sum over k of fC[fracC][k] * s(k)``.
+
+Table 3 gives the chroma coefficients.
+
+.. table:: Table 3  Chroma filter coefficients fC
+
+   =====  ====  ====  ====  ====
+   fracC  k=0   k=1   k=2   k=3
+   =====  ====  ====  ====  ====
+   0         0    64     0     0
+   1        -2    58    10    -2
+   2        -4    54    16    -2
+   3        -6    46    28    -4
+   4        -4    36    36    -4
+   5        -4    28    46    -6
+   6        -2    16    54    -4
+   7        -2    10    58    -2
+   =====  ====  ====  ====  ====
+
+With ``xRef = xS + (disp >>> 2)``, the integer luma position of column 0, the
+chroma position of column 0 is ``xIntC = xRef >>> 1`` and
+``fracC = {xRef[0], frac}``. The depth path therefore sends only ``xRef`` and
+``frac`` to the texture path.
+
+2.7 Weighting and output
+------------------------
+
+With one list set, ``out = clip8((p + 32) >>> 6)``. With both set the sub-block
+is bi-predicted and ``out = clip8((p0 + p1 + 64) >>> 7)``, where p0 and p1 are
+the filtered values of lists 0 and 1.
+
+A region gives exactly four output beats, k = 0 to 3. Beat k carries luma rows
+2k and 2k+1 and chroma row k of Cb and of Cr, in the layout of table 4 of the
+interface specification. Regions follow their raster order, ``pred_last`` marks
+the last beat of the last region of a command, and beats of different commands
+never interleave.
+
+3 Units and pipeline
+====================
+
+Each unit is one module in one file. The macros, clock gates and synchronizers
+are instantiated only through the wrappers ``bvsp_sram``, ``bvsp_clock_gate`` and
+``bvsp_sync``. Table 4 lists the units in data-flow order.
+
+.. table:: Table 4  Units
+
+   ==========================  ==============================================================
+   module                      function
+   ==========================  ==============================================================
+   ``bvsp_intake``             command skid buffer and decode, region walker, depth tag probe
+                               one region ahead, chain issue rule
+   ``bvsp_depth_cache``        four depth banks, 64 direct-mapped tags in flops, read
+                               schedule, tile fill requests
+   ``bvsp_depth_split``        corner select, split decision, sub-block maxima
+   ``bvsp_disparity_table``    one macro with four 16-bit disparities per depth value,
+                               register writes
+   ``bvsp_texture_address``    reference position and fraction of each sub-block and list,
+                               placed beside the table
+   ``bvsp_texture_cache``      request queue, tag probe, 32 sets of 4 ways with tags in flops,
+                               pseudo-LRU, pending and pinned lines, fills, eight luma and
+                               four chroma banks
+   ``bvsp_texture_align``      word rotation and byte shift from 768 bank bits into the
+                               lanes, picture-edge replication
+   ``bvsp_luma_filter``        one HEVC 8-tap horizontal lane, ``LUMA_LANES`` instances
+   ``bvsp_chroma_filter``      one HEVC 4-tap horizontal lane, ``LUMA_LANES / 2`` instances
+   ``bvsp_bipred``             uni-prediction rounding, bi-prediction average, clipping
+   ``bvsp_output``             region reorder for 4x8 splits, output buffer with credits,
+                               192-bit handshake
+   ``bvsp_axi_read``           AXI4 read master for depth and texture fills, beats routed by
+                               RID
+   ``bvsp_registers``          register-port synchronizer, register file, table writes,
+                               status
+   ``bvsp_mbist``              March C- controller
+   ``bvsp_mbist_collar``       test multiplexers, compare and scan bypass at one macro
+   ``bvsp_reset``              reset synchronizer with its scan bypass
+   ==========================  ==============================================================
+
+``LUMA_LANES`` sets the size. It is 16, and may be 8, in which case one row of
+eight samples is filtered per cycle instead of two and every throughput figure
+halves. It is chosen after the first synthesis so that the synthesized cell
+count comes nearest 50,000 (section 13).
+
+3.1 Fixed chain
+---------------
+
+The fixed chain runs from the edge at which the depth banks capture the first
+read address of a region to the edge at which a sub-block request is registered
+at the texture request queue. It is at most 6 cycles for every sub-block on
+hits. Table 5 gives the stages of the ordinary path.
+
+.. table:: Table 5  Fixed chain on hits
+
+   ====  ==================================================================================
+   edge  work
+   ====  ==================================================================================
+   -1    region issued, depth tags hit, clamped rows and read schedule known, first read
+         addresses registered at the collars
+   0     depth banks read rows y0 and y0+3 (two words each, four banks)
+   1     depth banks read rows y0+4 and y0+7, corner bytes of the first read registered
+   2     corner bytes of the second read registered
+   3     split decided, both maxima formed, table reads sub-block 0
+   4     table reads sub-block 1, sub-block 0 disparities selected by list, positions
+         added and registered at the request queue
+   5     sub-block 1 request registered
+   ====  ==================================================================================
+
+Depth bank b holds the words whose ``{y[0], x[3]}`` equals b, so an unclamped
+read of two rows of opposite parity and two adjacent words uses four different
+banks. At the top and bottom picture edges the row clamp can leave three
+distinct rows of one parity (y0 = -1 gives rows 0, 2, 3 and 6). The read
+schedule then pairs rows by parity and takes a third read, and the chain of
+that region reaches 5 and 6 cycles. The chain keeps no spare stage, so the
+table read cycle is closed by precomputing everything that does not depend on
+the disparity before edge 3 and by placing ``bvsp_texture_address`` beside the
+table, never by adding a stage.
+
+The chain never stalls. A region enters it only when the request queue has room
+for both sub-blocks of every region in flight, so no SRAM read data ever waits.
+The intake starts with 16 credits, takes 2 per region, and gets one back for
+each entry that leaves the queue (``sb_credit``, at most one per cycle). RTL
+assertions check the length of every sub-block's chain and that no depth bank
+pair is given two rows in one cycle.
+
+Table 6 gives the sub-block request, which is issued on ``sb_valid`` with no
+ready.
+
+.. table:: Table 6  Sub-block request
+
+   ==============================  ======  ==============================================
+   field                           width   meaning
+   ==============================  ======  ==============================================
+   ``sb_use_l0``, ``sb_use_l1``    1, 1    lists used
+   ``sb_view_l0``, ``sb_view_l1``  2, 2    reference views
+   ``sb_xref_l0``, ``sb_xref_l1``  16, 16  ``xS + (disp >>> 2)``, signed
+   ``sb_frac_l0``, ``sb_frac_l1``  2, 2    ``disp & 3``
+   ``sb_y``                        12      ``yS``, the luma row of the sub-block's top
+   ``sb_split``                    1       0 for 8x4, 1 for 4x8
+   ``sb_index``                    1       0 for the first sub-block of the region
+   ``sb_last``                     1       the region is the last of its command, set
+                                           on both sub-blocks
+   ==============================  ======  ==============================================
+
+Clamping and the tile keys are formed after the queue, in the probe stage.
+
+3.2 Texture path
+----------------
+
+The request queue holds 16 sub-block requests. When a request enters it, the
+probe stage clamps its window, forms the keys of the left and right tiles of
+each list used, and probes the tags. A missing tile is allocated at once as a
+pending line in the pseudo-LRU way that no queued request has pinned, and its
+fill is issued. Every line a queued request needs stays pinned until that
+request has read its last row pair. If no way of a set is free, the probe
+waits. Allocation is in queue order, so the head request can always finish,
+and fills overlap the hit work of earlier requests.
+
+The head request starts only when all its tiles, for both lists, are present
+and the output buffer holds a region credit for it. Its tiles are the same for
+every row pair, because the vertical disparity is zero and the rows lie in one
+tile row. It then reads one row pair per cycle through bank read, alignment,
+two filter stages, rounding or averaging, and the output buffer. At 16 lanes an
+8x4 region takes 4 cycles for each list and a 4x8 region 8, because a 4-wide
+window of two rows cannot be read from the eight luma banks in one cycle. A
+bi-predicted sub-block alternates list 0 and list 1 slots, so each list 0 row
+pair is averaged with its list 1 partner one cycle later. ``pred_ready`` reaches
+only the output buffer.
+
+The cache drives the bank addresses and a read slot from flops in cycle c. The
+aligner registers the slot at the end of cycle c, receives the bank data in
+cycle c+1 and registers the aligned samples at the end of cycle c+1. Table 7
+gives the slot. One slot carries one luma row pair and one chroma row.
+
+.. table:: Table 7  Read slot
+
+   =====================  =====  ===================================================================
+   field                  width  meaning
+   =====================  =====  ===================================================================
+   ``rd_valid``           1      a read slot
+   ``rd_list``            1      list of the slot
+   ``rd_bi``              1      bi-predicted, so a list 0 slot is followed by its list 1 partner
+                                 in the next cycle
+   ``rd_luma_base``       2      ``wx0 & 3`` for the first of three words. Row 2k uses banks
+                                 ``{0, (wx0 + j) & 3}`` and row 2k+1 banks ``{1, (wx0 + j) & 3}``,
+                                 j = 0 to 2
+   ``rd_luma_offset``     6      ``off = xs - 8 * wx0`` saturated to -16 to 24, signed, with
+                                 ``xs = xRef - 3`` and ``wx0 = clampX(xs) >> 3``
+   ``rd_luma_high``       5      ``hi = min(W - 1 - 8 * wx0, 23)``
+   ``rd_luma_frac``       2      luma fraction
+   ``rd_chroma_base``     2      ``wc0 & 3``, words j = 0 to 2 in banks ``(wc0 + j) & 3``
+   ``rd_chroma_offset``   5      ``offC = xsC - 4 * wc0`` saturated to -8 to 12, signed, with
+                                 ``xsC = (xRef >>> 1) - 1`` and ``wc0 = clampXC(xsC) >> 2``
+   ``rd_chroma_high``     4      ``hiC = min(W/2 - 1 - 4 * wc0, 11)``
+   ``rd_chroma_frac``     3      ``{xRef[0], frac}``
+   ``rd_row_pair``        2      k, for luma rows 2k and 2k+1 and chroma row k of the region
+   ``rd_split``           1      0 for 8x4 (8 samples a row), 1 for 4x8 (4 samples a row)
+   ``rd_half``            1      for 4x8, 0 for columns 0 to 3 and 1 for columns 4 to 7
+   ``rd_last``            1      last slot of the region (the list 1 slot when bi-predicted)
+   ``rd_command_last``    1      the region is the last of its command
+   =====================  =====  ===================================================================
+
+Aligned luma sample i (0 to 14) of a row is byte ``min(max(off + i, 0), hi)`` of
+the 24 bytes of words wx0 to wx0+2 of that row. Aligned chroma pair i (0 to 6)
+is pair ``min(max(offC + i, 0), hiC)`` of the 12 pairs of words wc0 to wc0+2.
+Tiles outside the picture are never fetched, because the clamped offsets never
+select a word beyond the picture, and the bank words there may hold anything.
+The x offset of the right half of a 4x8 region is already in ``xRef``
+(``xS = xR + 4``).
+
+Slots of a sub-block follow its row pairs. For each k the list 0 slot comes
+first and, when bi-predicted, the list 1 slot in the very next cycle. A
+sub-block with list 1 alone gives list 1 slots only. Sub-block 0 of an 8x4
+region gives k = 0 and 1 and sub-block 1 gives k = 2 and 3, both with
+``rd_half`` 0. Sub-block 0 of a 4x8 region gives k = 0 to 3 with ``rd_half`` 0
+and sub-block 1 gives k = 0 to 3 with ``rd_half`` 1.
+
+The output buffer holds four regions (``OUTPUT_REGIONS``). The cache starts the
+first sub-block of a region only when it holds a region credit, and takes one
+for each region. The output returns one ``out_credit`` pulse when the fourth
+beat of a region leaves on ``pred_data``.
+
+4 Memories
+==========
+
+All 17 macros are ``fakeram_256x64``: one read-write port, 256 words of 64
+bits, read data one cycle after the address edge, 16.72 um x 42 um, pins on one
+vertical edge on M4, with the read data pins in the lower 18 um. Table 8 gives
+their use.
+
+.. table:: Table 8  Macros
+
+   ===============  =====  ================================  =========================================
+   macros           count  word                              organisation
+   ===============  =====  ================================  =========================================
+   depth banks      4      8 depth samples                   64 tiles of 16x8, direct mapped
+   disparity table  1      disparities of views 0 to 3       addressed by depth value
+   luma banks       8      8 luma samples                    128 tiles of 16x8 (32 sets of 4 ways)
+   chroma banks     4      4 Cb and Cr pairs                 128 tiles of 8x4 Cb and Cr
+   ===============  =====  ================================  =========================================
+
+Every unit drives its bank's enable, write, address and write data from flops,
+so the collar multiplexer is the only logic before a macro pin. The collar
+returns the read data one cycle after the address edge. Read data is never used
+in the cycle of a write to the same bank.
+
+Table 9 gives the macro index, which orders the memory test, the bits of
+MBIST_FAIL_MAP and the macro field of MBIST_FIRST_FAIL. Each collar instance
+contains ``u_sram`` (``bvsp_sram``), which contains ``u_macro``.
+
+.. table:: Table 9  Macro index and instances
+
+   ========  ===============  ======================================
+   index     macro            collar instance in ``bvsp``
+   ========  ===============  ======================================
+   0 to 3    depth banks      ``u_depth_collar_0`` to ``_3``
+   4         disparity table  ``u_table_collar``
+   5 to 12   luma banks       ``u_luma_collar_0`` to ``_7``
+   13 to 16  chroma banks     ``u_chroma_collar_0`` to ``_3``
+   ========  ===============  ======================================
+
+The simulation model of the macro in the kit ORs each write into the old word.
+The project's simulations use a model of its own with ordinary writes.
+
+4.1 Pictures in system memory
+-----------------------------
+
+Reference pictures are tiled in system memory as the decoder writes them.
+``TPR = ceil(W / 16)`` is the number of tiles in a tile row (1 to 256), and tile
+``(tx, ty)`` covers luma columns 16tx to 16tx+15 and rows 8ty to 8ty+7. Table 10
+gives the addresses of view v.
+
+.. table:: Table 10  Tile addresses
+
+   ======  ==========================================  ===================================================
+   plane   tile address                                inside the tile
+   ======  ==========================================  ===================================================
+   luma    ``LUMA_BASE[v] + (ty * TPR + tx) * 128``    row r (0 to 7) at +16r, sample x at byte ``x & 15``
+   depth   ``DEPTH_BASE[v] + (ty * TPR + tx) * 128``   as luma
+   chroma  ``CHROMA_BASE[v] + (ty * TPR + tx) * 64``   chroma row r (0 to 3) at +16r, chroma x = 8tx + n
+                                                       with Cb at byte 2n and Cr at byte 2n+1
+   ======  ==========================================  ===================================================
+
+Luma and depth bases are 128-byte aligned and chroma bases 64-byte aligned. AXI
+data is little-endian, so byte n of a 16-byte beat is ``m_axi_rdata[8n+7:8n]``,
+and one tile row is one beat.
+
+5 Caches and fills
+==================
+
+5.1 Depth cache
+---------------
+
+The depth cache holds 64 lines of one depth tile each, direct mapped. Table 11
+gives its indexing.
+
+.. table:: Table 11  Depth cache
+
+   ==============  ===============================================================
+   item            value
+   ==============  ===============================================================
+   line index      ``{ty[2:0], tx[2:0]}``
+   tag             ``{view, ty[8:3], tx[7:3]}`` and a valid bit
+   word            8 samples, ``x[2:0]`` inside
+   bank            ``{y[0], x[3]}`` (0 to 3)
+   bank address    ``{ty[2:0], tx[2:0], y[2:1]}``
+   fill beat r     low 8 bytes to bank ``{r[0], 0}`` and high 8 bytes to bank
+                   ``{r[0], 1}``, at address ``{index, r[2:1]}``
+   ==============  ===============================================================
+
+An unaligned 8x8 depth block touches up to four tiles, which always map to
+different lines. The intake probes the tiles of the next region while the
+current region is in the chain, so their fills start early, and it issues a
+region only when all its tiles are present. A line that the chain is reading is
+never refilled, and fill beats are written only in cycles in which the chain
+does not read their banks.
+
+5.2 Texture cache
+-----------------
+
+A texture line is one luma tile and its chroma tile under one tag. Table 12
+gives the indexing.
+
+.. table:: Table 12  Texture cache
+
+   ===================  ===================================================================
+   item                 value
+   ===================  ===================================================================
+   set                  ``{ty[1:0], tx[2:0]}``, 32 sets of 4 ways
+   tag                  ``{view, ty[8:2], tx[7:3]}`` and a valid bit
+   replacement          pseudo-LRU, 3 bits a set, over the ways that no queued request pins
+   luma bank            ``{y[0], x[4], x[3]}`` (0 to 7)
+   luma bank address    ``{ty[1:0], tx[2:1], way[1:0], y[2:1]}``
+   chroma word          4 Cb and Cr pairs (8 bytes) at chroma ``xc[1:0]``
+   chroma bank          ``{tx[0], xc[2]}`` (0 to 3)
+   chroma bank address  ``{ty[1:0], tx[2:1], way[1:0], chroma_row[1:0]}``
+   ===================  ===================================================================
+
+The left and right tiles of a request are always in different sets, and the
+tiles of its two lists may share one. A tile is never held in two ways, so a
+request whose lists name one tile uses one line for both. Fill beats (one tile
+row of 16 bytes, two words in two banks) are written in cycles in which the
+texture path does not read those banks. A beat that finds a bank busy waits in
+a one-beat buffer, with ``m_axi_rready`` held low meanwhile.
+
+5.3 Fills
+---------
+
+Every fill is an INCR burst of 16-byte beats for one tile. Depth fills use
+ARID 0, luma fills ARID 1 and chroma fills ARID 2, in bursts of 8, 8 and 4 beats,
+with the limits on outstanding bursts given in the interface specification,
+table 5.
+
+The AXI master arbitrates the three fill ports round robin. It keeps, for each
+ID, a FIFO of the lines of its outstanding bursts, routes each R beat by RID to
+its requester with the line at the head of that ID's FIFO, counts the beat
+index, and pops the line on RLAST. Beats of different IDs may interleave. The
+master sustains one beat per cycle while the requester is ready, and drives
+``m_axi_rready`` from a flop behind a two-entry skid buffer. Table 13 gives a
+fill port, named ``depth_``, ``luma_`` or ``chroma_`` before each signal.
+
+.. table:: Table 13  Fill port between a cache and the AXI master
+
+   ===================================  =========  ===========================================
+   signal                               direction  meaning
+   ===================================  =========  ===========================================
+   ``fill_valid``, ``fill_ready``       out, in    request handshake
+   ``fill_addr[31:0]``                  out        tile address, aligned
+   ``fill_tag[6:0]``                    out        line (depth index, or texture set and way)
+   ``beat_valid``, ``beat_ready``       in, out    beat handshake, ready low while banks
+                                                   are busy
+   ``beat_data[127:0]``                 in         one tile row
+   ``beat_tag[6:0]``                    in         line of the fill of this beat
+   ``beat_index[2:0]``                  in         beat number in its burst (tile row)
+   ``beat_last``                        in         last beat of the burst, from RLAST
+   ``beat_error``                       in         RRESP of this beat is not OKAY
+   ===================================  =========  ===========================================
+
+A beat with an error response marks its fill as failed. The fill still runs to
+its RLAST, so the tag FIFO of its ID stays in step, and the line is left invalid
+once the requests that waited for it have used it. The outcome at the ports is
+given in the interface specification, section 9.7.
+
+5.4 Protocol models
+-------------------
+
+The fill and lookup rules are model-checked in Murphi. The message model covers
+the fill bursts between the three requesters and the AXI master, with
+interleaved IDs and error beats. It cuts the bursts to 2, 3 and 2 beats and
+gives each requester two lines, so two bursts of one ID can be outstanding.
+The pipeline model covers the texture probe and lookup cycle by cycle, with
+its pending and pinned lines. It lets one set of two ways stand for the sets of
+one tile column parity and a queue of three requests. Together they check that
+no tile is in two ways, that a request reads its own tile, that beats reach
+their own line in order and a fill ends only at its last beat, that no pinned
+line is evicted, that list 1 follows its list 0 partner, and that no state
+deadlocks.
+
+.. note::
+
+   Results of the protocol models. The states explored, run times, the
+   counterexamples found with the test that each became, and the decisions
+   taken while writing the models are entered here from the model runs. No
+   result is stated until those runs are recorded.
+
+6 Clocks and resets
+===================
+
+The clock ``clk`` enters at the middle of the south edge and drives every flop,
+clock gate and macro. Its insertion delay is at most 350 ps and its skew at
+most 80 ps, macro clock pins and collar flops included, at every corner in
+every mode. Each macro clock pin sits on the same leaf as its collar flops.
+Clock gates (``ICGx*`` cells behind ``bvsp_clock_gate``) gate each pipeline
+stage group and every rarely written register bank (tags, configuration,
+bypass registers). Their test enable is ``scan_enable``. The synchronized reset
+is ORed into the enable of every gate whose flops have a reset, so the reset
+reaches them even while their own enable is low.
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in ``bvsp_reset``, which ``test_mode`` bypasses. These two flops
+are the only ones with an asynchronous clear. Every other flop that needs a
+reset has a synchronous active-high ``reset``, because no ASAP7 scan flop has an
+asynchronous reset. Seven handshake and status outputs (``cmd_ready``,
+``pred_valid``, ``m_axi_arvalid``, ``m_axi_rready``, ``reg_ack``, ``mbist_done``,
+``mbist_fail``) are ANDed with both ``rst_n`` and the synchronizer output, so
+they fall with ``rst_n`` even with the clock stopped, and no port accepts a
+transfer while the logic behind it is in reset. Each AND is an instantiated
+kit cell (``AND2x2_ASAP7_75t_R``), to keep synthesis from folding ``rst_n``
+into the synchronous reset logic. ``rst_n`` reaches the gates directly because
+the timer does not time the clear-to-output arc of the synchronizer flops.
+
+While the clock runs, the SoC asserts ``rst_n`` from a flop on ``clk``, and the
+assertion is timed through the AND gates like any input (section 12.6), so the
+seven outputs change within their port budgets and never inside a neighbour's
+setup window. The asynchronous action serves the case of a stopped clock.
+
+The register master abandons its access on ``rst_n``. The minimum reset length,
+and the behaviour of every interface during and after a reset and for a reset
+of one side alone, are given in the interface specification, section 10.
+
+The register port is asynchronous. ``reg_req`` passes a two-flop synchronizer
+and is acted on by level. Direction, address and data are held by the SoC
+while ``reg_req`` is high and are sampled only after the synchronized request
+is seen. ``reg_ack`` and ``reg_rdata`` are driven from flops.
+
+7 Registers
+===========
+
+Reads are served at once. Every write waits until the unit is idle and no
+memory test runs, with ``cmd_ready`` held low while it waits, and is then
+performed and acknowledged. Idle means that no accepted command is unfinished,
+no fill is outstanding and the output buffer is empty. Configuration and table
+writes therefore take effect between commands, and a write during the memory
+test stays pending and unacknowledged until the test is done. A write to
+PICTURE_SIZE or to any base register also invalidates both caches, and
+software writes CONTROL.INVALIDATE before the first command of each new
+picture, because a buffer can be reused at the same address. The register map
+is given in the interface specification, section 6.
+
+8 Modes
+=======
+
+Table 14 gives the three modes. Each has its own SDC, and all three are signed
+off.
+
+.. table:: Table 14  Modes
+
+   =========  =======  =================  =============  ============  ==================================
+   mode       clock    ``scan_enable``    ``test_mode``  memory test   timed
+   =========  =======  =================  =============  ============  ==================================
+   ``func``   1.0 GHz  0                  0              idle          functional paths, SRAM paths
+                                                                       without exceptions
+   ``mbist``  1.0 GHz  0                  0              running       controller, collars, macro pins
+   ``shift``  100 MHz  free               1              idle          scan shift and capture
+   =========  =======  =================  =============  ============  ==================================
+
+The shift mode holds ``test_mode`` at 1 and leaves ``scan_enable`` free, so the
+shift paths and the capture paths (from the collar bypass registers too) are
+both timed for setup and hold at 100 MHz. The ``func`` and ``mbist`` modes hold
+the same pins, so each of them times both the functional and the memory test
+paths, and the memory test is a mode of its own to be signed off by name. They
+also time the scan shift hops (scan flop SI pins) at 1.0 GHz, because the SI
+checks of ``SDFHx*`` carry no condition on the scan enable. Chains stitched by
+location keep those hops short.
+
+9 Test
+======
+
+9.1 Memory test
+---------------
+
+The memory test runs March C- on all 17 macros in parallel at 1.0 GHz. The
+elements are ``{w0}``, ``up{r0, w1}``, ``up{r1, w0}``, ``down{r0, w1}``,
+``down{r1, w0}`` and ``{r0}``, first with a solid data background and then with
+a checkerboard, in which even and odd bits of a word differ and swap between
+adjacent addresses.
+
+A start comes from ``mbist_start`` (a pulse or a level, synchronous to ``clk``)
+or from a write of CONTROL.MBIST_START. A level that stays high starts one test
+only, because the pin is taken on its rising level. The start is latched and
+raises the command hold at once. The controller waits until the accepted
+commands have finished and the unit is idle, then invalidates both caches
+(valid bits and pseudo-LRU state), marks the disparity table as not loaded, and
+runs. At the end it raises ``mbist_done``, held until the next start or reset,
+with ``mbist_fail`` set if any collar failed. Registers give a fail bit per
+macro and the first failing macro and address. When several macros fail on one
+read, the lowest macro index is reported.
+
+The controller sits in the south service area and broadcasts operation,
+address and background through two pipeline stages to the collars. Each collar
+holds the test multiplexers at its macro's pins, compares the read word and
+keeps a sticky fail flag. While the test runs, each collar selects the test
+side and the functional side is idle. Hold delay at the macro inputs is placed
+ahead of the test multiplexers, on the unit flops on the functional side and
+on the collar register outputs on the test side, and never between a
+multiplexer and the pin, so the setup paths through the multiplexer keep their
+length.
+
+9.2 Scan
+--------
+
+Scan uses eight chains of mux-D scan flops (``SDFHx*``), swapped in and
+stitched by location on the placed database by the project's OpenDB scripts,
+with chain lengths within 5% of each other. No chain ends on the first stage of
+a synchronizer. The two flops of the reset synchronizer have an asynchronous
+clear and stay out of the chains. ``test_mode`` bypasses them, so the tester's
+``rst_n`` reaches the synchronous resets directly.
+
+Each collar has a 64-bit bypass register that captures, while ``test_mode`` is
+1, the XOR fold ``wdata ^ {54'b0, ce, we, addr[7:0]}`` of its macro's
+functional inputs. With ``test_mode`` at 1 the register replaces the macro read
+data towards the functional consumer. The logic around every macro is
+therefore observable and controllable in scan.
+
+10 Floorplan and clocking
+=========================
+
+The outline is a 2:1 rectangle with its long side east-west, fixed at RTL
+freeze from a starting utilization of 53%. The core area is
+
+``core area = (synthesized cell area + 17 x 702.2 um2) / 0.53``.
+
+For an estimated 7,000 um2 of cells (47,000 cells of about 0.15 um2) it is
+about 35,700 um2, or 267 um x 134 um. The macros stand in two rows flush with
+the north and south core edges, as face-to-face pairs in R0 and MY (north) and
+MX and R180 (south), so the read data pins face the middle band and each pair
+shares one 14 um pin channel that holds both collars. Table 15 gives their
+order from west to east.
+
+.. table:: Table 15  Macro rows
+
+   =====  =================================================================================
+   row    macros from west to east
+   =====  =================================================================================
+   north  depth 0, depth 1, table, gap for the AXI master, luma 0 to 3, chroma 0 and 1
+   south  depth 2, depth 3, luma 4, luma 5, service gap centred on the edge (clock entry,
+          reset, registers, memory test), luma 6, luma 7, chroma 2, chroma 3
+   =====  =================================================================================
+
+A pair with its channel is 2 x 16.72 + 14 = 47.4 um wide. The south row holds
+four pairs (190 um), so the service gap is 77 um wide, from x = 95 um to 172 um
+around the edge middle at 133.7 um, and no macro lies under the clock entry.
+The north row holds four pairs and the table with half a channel (213 um), which
+leaves about 54 um for the AXI gap. The middle band is 134 - 2 x 42 = 50 um
+tall. It holds the intake and depth path in the west, the texture address unit
+beside the table, the tags in the centre, and the aligners, filters and output
+buffer in the east, beside the texture banks and the east edge.
+
+Commands enter on the west edge, AXI4 sits on the north edge, the prediction
+output leaves on the east edge, and the clock, reset, register port and test
+pins sit on the south edge. Table 16 gives the signal pins of each edge.
+
+.. table:: Table 16  Pins per edge
+
+   =====  ====  ===========  =======================================
+   edge   pins  edge length  ports
+   =====  ====  ===========  =======================================
+   west   66    134 um       ``cmd_*``
+   north  184   267 um       ``m_axi_*``
+   east   195   134 um       ``pred_*``
+   south  102   267 um       clock, reset, register and test ports
+   =====  ====  ===========  =======================================
+
+Signals use M1 to M7. The clock tree is built from the single entry point to
+every flop, clock gate, collar and macro clock pin, within the insertion and
+skew limits of section 6.
+
+11 Power grid
+=============
+
+The power grid has M1 and M2 rails, M5 straps over macros and cells that reach
+the macros' M4 supply pins, M6 straps, sparse vertical M7 straps that join M6 to
+M8, and an M8 and M9 mesh that is denser over the macro rows. M6 and M8 are
+both horizontal, so without the M7 straps an M8 strap that does not lie over an
+M6 strap of its net would reach only M9. The M7 straps are charged against the
+signal tracks. The M9 straps are the block's supply pins.
+
+The static IR-drop limit is 3% of the supply per rail. It is this block's own
+share, since the drops of the block and the SoC add. It is analysed with the
+sources on the M9 strap segments under the SoC's bump pads, whose pitch and size
+are SoC inputs given in the integration notes, not at every strap. Each macro is
+taken to draw 3 mW (an estimate, because the macro models carry no power), so
+the macros draw 51 mW, about 1.4 W/mm2 over the block and about 2.3 W/mm2 over
+the two macro rows (2 x 42 um x 267 um).
+
+12 Budgets
+==========
+
+12.1 Cells and area
+-------------------
+
+Table 17 gives the planned cells at ``LUMA_LANES`` = 16. They are estimates, to
+be replaced by the first synthesis. Hold buffers are added after synthesis and
+are not counted in the synthesized total.
+
+.. table:: Table 17  Cell budget
+
+   =============================================================  ===============
+   part                                                           cells
+   =============================================================  ===============
+   luma and chroma lanes                                          10,000
+   aligners, averaging, output buffer                             6,000
+   texture tags, probe, queue, lookup and fills                   11,000
+   depth tags, depth path, table                                  5,000
+   memory test, collars, scan bypass                              8,000
+   registers, AXI master, intake, pipeline                        7,000
+   synthesized total                                              47,000
+   hold buffers at macro inputs and on shift paths                up to 8,000
+   =============================================================  ===============
+
+At 8 lanes the lanes take about 5,000 cells, which brings the synthesized total
+to about 42,000. The hold buffers raise the utilization from 53% to about 55%
+at 0.1 um2 a buffer. The sign-off cell limit is 100,000.
+
+12.2 Throughput
+---------------
+
+On hits, a fully bi-predicted region takes 8 cycles when split 8x4 and 16
+cycles when split 4x8 at 16 lanes, and twice that at 8 lanes. Two dependent 4K
+views (3840 x 2160, 480 x 270 = 129,600 regions a picture) at 90 frames/s need
+2 x 129,600 x 90 = 23.33 M bi-predicted regions/s. Table 18 sets this against
+the worst split.
+
+.. table:: Table 18  Throughput on hits, all regions 4x8 and bi-predicted
+
+   ==============  ===========  ===============  ===========  ======
+   ``LUMA_LANES``  cycles each  regions/s        share used   margin
+   ==============  ===========  ===============  ===========  ======
+   16              16           62.5 M           37%          2.68
+   8               32           31.25 M          75%          1.34
+   ==============  ===========  ===============  ===========  ======
+
+The bench reports ``bipred_regions_per_us`` on hits from the workload run, with
+a lower limit of 23.33. It also reports the rate with misses at memory latencies
+of 100 and 200 cycles.
+
+12.3 Table read cycle
+---------------------
+
+Table 19 gives the path from the table's read data to the request queue flops
+at SS. The macro figures rest on the typical-only SRAM model and are estimates.
+
+.. table:: Table 19  Table read cycle at SS
+
+   ====================================================  ========
+   item                                                  ps
+   ====================================================  ========
+   table clock to data (estimate)                        240
+   collar bypass multiplexer                             50
+   list select                                           90
+   16-bit add                                            250
+   setup                                                 30
+   setup uncertainty                                     30
+   on-chip variation (5% on cells, 10% on the macro)     45
+   total                                                 735
+   left for wire and skew                                265
+   left for wire at the 80 ps skew limit                 185
+   ====================================================  ========
+
+Clamping and tile keys are kept out of this cycle (section 3.1). A texture bank
+read to the aligner register is about 670 ps with skew (estimate).
+
+12.4 Hold at the macro inputs
+-----------------------------
+
+A macro input needs 50 ps of hold (estimate, from the typical-only model) plus
+10 ps of uncertainty at the fast corner, against about 55 ps of clock to Q and
+multiplexer. Each input is thus short by about 5 ps at zero skew and by up to
+85 ps at the full skew between a unit flop and a macro clock pin, which takes
+one to five hold buffers. The 17 macros have 17 x (8 + 64 + 2) = 1,258 inputs,
+so up to about 6,300 buffers are needed there, and the cell budget allows
+8,000 with the shift paths. The buffers go ahead of the test multiplexers
+(section 9.1). Placed between a multiplexer and a pin they would add up to
+200 ps to the address paths.
+
+12.5 Memory test time
+---------------------
+
+March C- takes 10 operations an address, so two backgrounds over 256 addresses
+take 2 x 10 x 256 = 5,120 cycles. The start, the broadcast pipeline and the
+final compare add a few tens of cycles with the unit idle, against the limit of
+20,000 cycles. A start during traffic first waits for the accepted commands to
+finish. The bench reports ``mbist_cycles``, with an upper limit of 19,999.
+
+12.6 Ports
+----------
+
+Table 20 gives the port budgets, which hold in every mode and count from the
+mean clock arrival at the registers, because the neighbours are built to the
+same insertion delay. The minimum delay of every port is 0. The time left
+inside the block is ``1,000 - 30 - budget`` ps, after the setup uncertainty.
+
+.. table:: Table 20  Port budgets at 1.0 GHz
+
+   ===============================  ===========  ==========
+   ports                            outside, ps  inside, ps
+   ===============================  ===========  ==========
+   commands (``cmd_*``)             350          620
+   prediction output (``pred_*``)   400          570
+   AXI4 (``m_axi_*``)               550          420
+   test pins                        500          470
+   ===============================  ===========  ==========
+
+The reset's assertion passes through the AND gates of the seven handshake and
+status outputs and must land within the receiving neighbour's budget, so the
+path from the SoC's reset flop to an output fits in one period together with
+that output's budget. The AXI4 outputs are the tightest case, with
+1,000 - 30 - 550 = 420 ps for the SoC and the block together. Of this, 150 ps
+are the SoC's (clock to output of its flop and the wire to the pin, an input
+delay on ``rst_n``) and 270 ps the block's, which covers about 140 um from the
+south edge to the north edge, the AND gate and the output buffer. The other
+outputs leave the block 470 ps (commands), 420 ps (prediction) and 320 ps
+(test pins).
+
+The register port is asynchronous. Its inputs reach their first flops, and the
+flops of ``reg_ack`` and ``reg_rdata`` reach their pins, within 1 ns. Timing
+uses 30 ps setup and 10 ps hold uncertainty, a derate of 0.95 early and 1.05
+late on cells and nets, and 0.90 and 1.10 on the macros, which have a typical
+view only. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every port
+carries 10 fF. No functional SRAM path has an exception, and there is no
+multicycle path. SLVT cells are at most 25% of all cells.
+
+13 Measured figures
+===================
+
+The figures of table 21 are entered from the first synthesis and the flow runs.
+None has been measured yet.
+
+.. table:: Table 21  Measured figures
+
+   =======================================  ====================
+   figure                                   value
+   =======================================  ====================
+   synthesized cell count                   not yet measured
+   synthesized cell area                    not yet measured
+   chosen ``LUMA_LANES``                    not yet chosen
+   outline (width x height)                 fixed at RTL freeze
+   flops in the scan chains, chain lengths  not yet measured
+   hold buffers added                       not yet measured
+   =======================================  ====================
