@@ -1388,10 +1388,13 @@ module bvsp_tb;
     end
     expect_register(STATUS, STATUS_AXI_ERROR, STATUS_AXI_ERROR, "AXI_ERROR after an error beat");
     register_write(STATUS, STATUS_AXI_ERROR);
-    u_memory.clear_statistics();
+
+    // The failed line may be fetched again inside the first command, once
+    // the requests that waited for it have read it, so fetches are counted
+    // from the error beat on.
     queue_commands(0, 1);
     wait_drained();
-    if (!u_memory.fetched.exists(first)) begin
+    if (!u_memory.fetched.exists(first) || u_memory.fetched[first] < 2) begin
       error($sformatf("the line of failed fill 0x%08x was not fetched again", first));
     end
   endtask
