@@ -615,7 +615,7 @@ module bvsp_texture_cache (
       end
 
       for (genvar p = 0; p < 2; p++) begin : g_parity
-        assign reference[e][l][p] = '{valid: valid[p], set: set[p], way: way[p]};
+        assign reference[e][l][p] = {valid[p], set[p], way[p]};
       end
       assign reference_left_odd[e][l] = left_odd;
       assign reference_required[e][l] = required;
