@@ -1,0 +1,108 @@
+# ==============================================================================
+# pdn.tcl : power grid from the M1 rails to the M9 supply pins
+# ==============================================================================
+
+read_db $::env(PINS_DB)
+source [file join [file dirname [info script]] setup.tcl]
+
+set out_dir $::env(PDN_DIR)
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSSE$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+set core       [ord::get_core_area]
+set core_left  [lindex $core 0]
+set core_low   [lindex $core 1]
+set core_high  [lindex $core 3]
+set row_height 42.0
+
+# The SoC's bumps sit over VDD at x = 25 + 50k um and VSS at x = 50 + 50k um
+# of the die, so the M9 straps are centred there and fed under the pads.
+set bump_pitch   50.0
+set m9_width     1.6
+set m9_offset    [expr {25.0 - $core_left - $m9_width / 2}]
+set m9_spacing   [expr {$bump_pitch / 2 - $m9_width}]
+
+# M8 runs every 10 um over the macro rows, which draw 3 mW a macro, and every
+# 25 um over the middle band.
+set m8_width       1.6
+set m8_row_pitch   10.0
+set m8_band_pitch  25.0
+set m8_row_straps  [expr {int($row_height / $m8_row_pitch)}]
+set band_height    [expr {$core_high - $core_low - 2 * $row_height}]
+set m8_band_straps [expr {int($band_height / $m8_band_pitch)}]
+set m8_band_offset [expr {$row_height + ($band_height - ($m8_band_straps - 1) * $m8_band_pitch) / 2 - $m8_band_pitch / 4}]
+set m8_north_offset [expr {$core_high - $core_low - $row_height + $m8_row_pitch / 4}]
+
+# ------------------------------------------------------------------------------
+# Standard cell grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains {CORE} -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 only joins M6 to M8, since M6 and M8 both run east-west, and its straps
+# are taken from the signal tracks, so they stay sparse.
+set m7_width 0.544
+set m7_pitch 25.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+    -pitch $m7_pitch -offset 6.0
+
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_row_pitch / 2 - $m8_width}] \
+    -pitch $m8_row_pitch -offset [expr {$m8_row_pitch / 4}] -number_of_straps $m8_row_straps
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_band_pitch / 2 - $m8_width}] \
+    -pitch $m8_band_pitch -offset $m8_band_offset -number_of_straps $m8_band_straps
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_row_pitch / 2 - $m8_width}] \
+    -pitch $m8_row_pitch -offset $m8_north_offset -number_of_straps $m8_row_straps
+
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+    -pitch $bump_pitch -offset $m9_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default V6 arrays break the via spacing rule of the deck.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Macro grid
+# ------------------------------------------------------------------------------
+
+# The M5 straps of the core grid cross every macro, and vias drop from them to
+# the macro's own M4 supply bars.
+define_pdn_grid -name macros -voltage_domains {CORE} -macro -cells {fakeram_256x64} \
+    -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check_power_grid -net VDD -error_file $out_dir/VDD.rpt
+check_power_grid -net VSS -error_file $out_dir/VSS.rpt
+
+write_db $out_dir/pdn.odb
