@@ -88,7 +88,8 @@ marks a check that does not exist yet.
        so the clock entry fell on luma 4.
      - medium
      - The south row order was changed so that the gap is centred on the edge.
-     - floorplan check in CI (planned)
+     - floorplan check in CI (run r001: ``clk`` 0.02 um from the middle,
+       no macro over it)
    * - DR10
      - ``dv_y`` = -8400 on the bottom row wrapped in a 14-bit field and read
        the wrong rows.
@@ -100,7 +101,8 @@ marks a check that does not exist yet.
      - medium
      - The chain ends at the reference position, clamping moves after the
        queue, and the address unit sits beside the table.
-     - SS timing of the table read path after first placement (planned)
+     - SS timing after first placement (run r001: every register path
+       meets, the worst by 71.9 ps)
    * - DR12
      - A reset of the unit alone left 5 beats of a luma fill to arrive at the
        next fill of ID 1.
@@ -127,7 +129,8 @@ marks a check that does not exist yet.
        their net float down to M9 only.
      - medium
      - Sparse vertical M7 straps join M6 to M8.
-     - power grid check on the floorplan in CI, then the IR run (planned)
+     - power grid check in the placement stage in CI (run r001: both nets
+       connected), then the IR run (planned)
 
 2 Second review
 ===============
@@ -170,7 +173,8 @@ fixed, found the five cases of table 2.
      - medium
      - The SoC asserts ``rst_n`` from a flop on ``clk`` while the clock runs,
        and that edge is timed through the AND gates.
-     - SDC of every mode (``rst_n`` input delay), ``reset`` run
+     - SDC of every mode (``rst_n`` input delay; run r001 misses it by
+       50.5 ps at ``m_axi_rready``, still open), ``reset`` run
    * - R2-5
      - A short reset during a register access could leave the master's
        synchronizer holding an old acknowledge, a false one for its next access.

@@ -879,18 +879,28 @@ multicycle path. SLVT cells are at most 25% of all cells.
 13 Measured figures
 ===================
 
-The figures of table 21 are entered from the first synthesis and the flow runs.
-None has been measured yet.
+Table 21 gives the figures of the first full flow run (run r001 in runs/, on
+the RTL of commit b86c758). Cell counts come from Yosys on the SS libraries,
+before scan and hold repair.
 
 .. table:: Table 21  Measured figures
 
-   =======================================  ====================
+   =======================================  ==========================================
    figure                                   value
-   =======================================  ====================
-   synthesized cell count                   not yet measured
-   synthesized cell area                    not yet measured
-   chosen ``LUMA_LANES``                    not yet chosen
-   outline (width x height)                 fixed at RTL freeze
-   flops in the scan chains, chain lengths  not yet measured
-   hold buffers added                       not yet measured
-   =======================================  ====================
+   =======================================  ==========================================
+   synthesized cells, all                   80,585 (75,055 without buffers and ties)
+   synthesized flops, clock gates           15,779 and 397
+   synthesized cell area                    11,259 um2, plus 11,700 um2 of macros
+   ``LUMA_LANES``                           16 (8 is not built yet, see below)
+   outline at 53% (width x height)          295.8 um x 148.0 um core, not yet frozen
+   scan chains                              8 chains of 1,972 or 1,973 flops
+   hold buffers added                       not yet measured (no clock tree yet)
+   =======================================  ==========================================
+
+The synthesized count at 16 lanes is 61% over the 50,000-cell estimate. The
+lanes, aligner, averaging and output buffer take about 28,000 cells, the
+texture cache about 14,200 and the depth path about 11,400, each above its
+share in table 17. Eight lanes would save about 9,700 cells, which brings the
+count nearer the estimate, but the aligner and the read-slot sequence of the
+texture cache are written for 16 lanes only, so the count at 8 lanes has not
+been measured. The choice of ``LUMA_LANES`` therefore stays open.

@@ -1,0 +1,21 @@
+=================
+BVSP unit runs
+=================
+
+Table 1 lists every flow run that decided something, with the stage it
+reached. WNS and TNS are setup figures at the SS corner in mode ``func`` with
+ideal clocks, 5% OCV and 10% on the macros, after placement repair. Area is
+the placed standard-cell area reported by OpenROAD. A dash marks a figure that
+the stage reached does not produce.
+
+.. table:: Table 1  Runs
+
+   =====  ==========  ========  =========  ========  ========  =====  ========  =====  ==========
+   run    date        commit    stage      WNS ps    TNS ps    hold   overflow  DRC    area um2
+   =====  ==========  ========  =========  ========  ========  =====  ========  =====  ==========
+   r001   2026-12-23  tree      placement  -50.5     -50.5     --     --        --     24,766
+   =====  ==========  ========  =========  ========  ========  =====  ========  =====  ==========
+
+Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
+cache, so its netlist is not exactly that of any commit. Its record is
+r001_first_placement.rst.
