@@ -19,3 +19,7 @@ the stage reached does not produce.
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
 cache, so its netlist is not exactly that of any commit. Its record is
 r001_first_placement.rst.
+
+The bench and mutant runs on the RTL are recorded in
+b001_bench_and_mutants.rst, with the eight surviving mutants that still need
+better tests.
