@@ -156,7 +156,7 @@ image:     $(PLACE_DIR)/placed.png
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: check-floorplan model bench early ci clean
+.PHONY: check-floorplan model bench early four-state ci clean
 
 check-floorplan: $(PLACED_DB)
 	openroad -python -exit scripts/check_floorplan.py $(PLACED_DB)
@@ -170,7 +170,10 @@ bench:
 early: $(PLACED_DB)
 	signoff run signoff/bvsp.toml -j $(NUM_CORES) --early $(PLACED_DB)
 
-ci: bench place check-floorplan early
+four-state:
+	tb/four_state/run.sh $(BUILD_DIR)/four_state
+
+ci: bench four-state place check-floorplan early
 
 clean:
 	rm -rf $(DESIGN_DIR)
