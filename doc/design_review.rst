@@ -59,8 +59,10 @@ marks a check that does not exist yet.
      - high
      - The synchronized reset is ORed into the enable of every gate whose
        flops have a reset.
-     - four-state run with the gate latches closed at start, and netlist
-       query of the gate enables (both planned)
+     - four-state run with the gate latches closed at start (passes; the
+       depth cache's 64 tag-gate enables stay unknown after reset, since
+       the write line has no reset), netlist query of the gate enables
+       (planned)
    * - DR6
      - After a memory test, commands hit on stale tags and output the test
        pattern.

@@ -20,6 +20,10 @@ unset_case_analysis [get_ports {scan_enable test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
 
+# Setup repair with 10 ps of margin, which takes rst_n across the core to
+# the north-edge AND gates within its budget.
+repair_timing -setup -setup_margin 10
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
