@@ -879,8 +879,8 @@ multicycle path. SLVT cells are at most 25% of all cells.
 13 Measured figures
 ===================
 
-Table 21 gives the figures of the first full flow run (run r001 in runs/, on
-the RTL of commit b86c758). Cell counts come from Yosys on the SS libraries,
+Table 21 gives the figures of the CI flow run r002 (in runs/, on
+commit af45b70). Cell counts come from Yosys on the SS libraries,
 before scan and hold repair.
 
 .. table:: Table 21  Measured figures
@@ -888,12 +888,12 @@ before scan and hold repair.
    =======================================  ==========================================
    figure                                   value
    =======================================  ==========================================
-   synthesized cells, all                   80,585 (75,055 without buffers and ties)
-   synthesized flops, clock gates           15,779 and 397
-   synthesized cell area                    11,259 um2, plus 11,700 um2 of macros
+   synthesized cells, all                   80,728 (74,965 without buffers and ties)
+   synthesized flops, clock gates           15,786 and 397
+   synthesized cell area                    11,276 um2, plus 11,700 um2 of macros
    ``LUMA_LANES``                           16 (8 is not built yet, see below)
-   outline at 53% (width x height)          295.8 um x 148.0 um core, not yet frozen
-   scan chains                              8 chains of 1,972 or 1,973 flops
+   outline at 53% (width x height)          296.0 um x 148.0 um core, not yet frozen
+   scan chains                              8 chains of 1,973 flops
    hold buffers added                       not yet measured (no clock tree yet)
    =======================================  ==========================================
 

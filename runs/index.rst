@@ -14,11 +14,13 @@ the stage reached does not produce.
    run    date        commit    stage      WNS ps    TNS ps    hold   overflow  DRC    area um2
    =====  ==========  ========  =========  ========  ========  =====  ========  =====  ==========
    r001   2026-12-23  tree      placement  -50.5     -50.5     --     --        --     24,766
+   r002   2026-12-23  af45b70   placement  +25.8     0         --     --        --     24,862
    =====  ==========  ========  =========  ========  ========  =====  ========  =====  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
 cache, so its netlist is not exactly that of any commit. Its record is
-r001_first_placement.rst.
+r001_first_placement.rst. Run r002 is the CI run of commit af45b70 from a
+clean clone with an empty HOME; its record is r002_ci_placement.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
