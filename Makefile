@@ -168,20 +168,37 @@ $(REORDERED_DB): $(CTS_DIR)/reorder.md5
 	$(call run,scan_reorder,openroad -python -exit flow/scan_reorder.py)
 
 $(CTS_DIR)/repair.md5: $(REORDERED_DB) FORCE
-	$(call stamp,$(REORDERED_DB) $(SDC_FILE) constraints/common.tcl flow/repair.tcl flow/timing.tcl $(OPENROAD_COMMON),REPAIR_CORNERS SIGNAL_LAYERS CLOCK_LAYERS)
+	$(call stamp,$(REORDERED_DB) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/repair.tcl flow/repair_corner.tcl flow/timing.tcl $(OPENROAD_COMMON),REPAIR_CORNERS SIGNAL_LAYERS CLOCK_LAYERS HOLD_MARGIN_PS)
 
+# Repair with both corners, then hold at each corner and setup in shift in
+# sessions of one corner, as sign-off times them (flow/repair_corner.tcl).
 $(CTS_DB): $(CTS_DIR)/repair.md5
 	$(call run,repair,env CORNERS="$(REPAIR_CORNERS)" openroad -exit flow/repair.tcl)
+	$(call run,repair_fast,env CORNERS=fast REPAIR_NAME=fast REPAIR_STEPS=hold \
+	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) REPAIR_IN=$(CTS_DIR)/repaired.odb REPAIR_OUT=$(CTS_DIR)/repaired_fast.odb \
+	    openroad -exit flow/repair_corner.tcl)
+	$(call run,repair_slow,env CORNERS=slow REPAIR_NAME=slow REPAIR_STEPS="hold setup" \
+	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SETUP_MARGIN_PS=5 \
+	    REPAIR_IN=$(CTS_DIR)/repaired_fast.odb REPAIR_OUT=$(CTS_DIR)/repaired_slow.odb \
+	    openroad -exit flow/repair_corner.tcl)
+	$(call run,repair_shift,env CORNERS=slow SDC_FILE=constraints/shift.sdc REPAIR_NAME=shift REPAIR_STEPS=setup \
+	    SETUP_MARGIN_PS=20 REPAIR_IN=$(CTS_DIR)/repaired_slow.odb REPAIR_OUT=$@ \
+	    openroad -exit flow/repair_corner.tcl)
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 $(ROUTE_DIR)/inputs.md5: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SDC_FILE) constraints/common.tcl flow/global_route.tcl flow/timing.tcl $(OPENROAD_COMMON),REPAIR_CORNERS SIGNAL_LAYERS CLOCK_LAYERS)
+	$(call stamp,$(CTS_DB) $(SDC_FILE) constraints/common.tcl flow/global_route.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS)
 
+# One session a corner: slew, setup and hold at the slow corner, then hold
+# at the fast one, each on its own global routes.
 $(GLOBAL_ROUTE_DB): $(ROUTE_DIR)/inputs.md5
-	$(call run,global_route,env CORNERS="$(REPAIR_CORNERS)" openroad -exit flow/global_route.tcl)
+	$(call run,global_route_slow,env CORNERS=slow REPAIR_STEPS="design setup hold" \
+	    GR_IN=$(CTS_DB) GR_OUT=$(ROUTE_DIR)/global_route_slow.odb openroad -exit flow/global_route.tcl)
+	$(call run,global_route_fast,env CORNERS=fast REPAIR_STEPS=hold \
+	    GR_IN=$(ROUTE_DIR)/global_route_slow.odb GR_OUT=$@ openroad -exit flow/global_route.tcl)
 
 $(ROUTE_DIR)/detail.md5: $(GLOBAL_ROUTE_DB) FORCE
 	$(call stamp,$(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CORES)

@@ -53,4 +53,8 @@ export CLOCK_LAYERS     ?= M4-M7
 
 export REPAIR_CORNERS          ?= slow fast
 export CTS_CLUSTER_SIZE        ?= 16
+
+# Hold margin of the repair at each corner after the tree, for the coupling
+# and extraction that the placement estimate lacks.
+export HOLD_MARGIN_PS          ?= 10
 export CTS_CLUSTER_DIAMETER_UM ?= 40

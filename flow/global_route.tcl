@@ -2,7 +2,11 @@
 # global_route.tcl : global routing and timing repair on routed estimates
 # ==============================================================================
 
-read_db $::env(CTS_DB)
+# The stage runs twice, in a session of one corner each, as sign-off times
+# them: with the slow corner it repairs slew, setup and hold, with the fast
+# one hold only (GR_IN, GR_OUT, REPAIR_STEPS). Estimates from global routing
+# live only in the session that routed, so each session routes again.
+read_db $::env(GR_IN)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing.tcl]
@@ -53,19 +57,33 @@ set macro_input_nets [dict values $unique_nets]
 
 # As after the tree, the test pins are released for hold repair only.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-unset_case_analysis [get_ports {scan_enable test_mode}]
-set_dont_touch $macro_input_nets
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-unset_dont_touch $macro_input_nets
-set_case_analysis 0 [get_ports {scan_enable test_mode}]
+foreach step $::env(REPAIR_STEPS) {
+    switch -- $step {
+        design {
+            repair_design -slew_margin 10 -cap_margin 10
+        }
+        setup {
+            repair_timing -setup -setup_margin 5
+        }
+        hold {
+            unset_case_analysis [get_ports {scan_enable test_mode}]
+            set_dont_touch $macro_input_nets
+            repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+            unset_dont_touch $macro_input_nets
+            set_case_analysis 0 [get_ports {scan_enable test_mode}]
+        }
+        default {
+            error "unknown repair step $step"
+        }
+    }
+}
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_[join $corners _].rpt
 
 estimate_parasitics -global_routing
 
-file delete $out_dir/global_timing.rpt
+set timing_report $out_dir/global_timing_[join $corners _].rpt
+file delete $timing_report
 foreach command {
     {report_worst_slack -max -digits 1}
     {report_worst_slack -min -digits 1}
@@ -73,6 +91,8 @@ foreach command {
     {report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 1}
     {report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1}
 } {
-    tee -file $out_dir/global_timing.rpt -append $command
+    tee -file $timing_report -append $command
 }
-write_db $out_dir/global_route.odb
+puts "global route [join $corners _]: setup endpoints missed: [sta::endpoint_violation_count max]"
+puts "global route [join $corners _]: hold endpoints missed: [sta::endpoint_violation_count min]"
+write_db $::env(GR_OUT)

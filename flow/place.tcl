@@ -17,6 +17,14 @@ estimate_parasitics -placement
 # Functional mode holds scan_enable and test_mode constant, which hides their
 # fanout trees from repair, so they are released while the design is repaired.
 unset_case_analysis [get_ports {scan_enable test_mode}]
+
+# Every switching port gets a buffer of its own next to its pin, so that the
+# SoC's driver and load meet one cell and the block's timing does not move
+# with the wire behind the pin. The clock port is left to the tree. The test
+# pins are released first, because the command skips inputs under case
+# analysis.
+buffer_ports -inputs -outputs
+
 repair_design
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
 

@@ -24,7 +24,9 @@ estimate_parasitics -placement
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_design
+# The routed block read up to 340 ps of slew at SS where the estimate read
+# under the 320 ps limit (run r004), so the repair keeps a margin of 10%.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 
 # Hold delay is kept off the nets into the macro pins, so the buffers go ahead
@@ -83,4 +85,5 @@ foreach command {
 }
 tee -file $out_dir/area.rpt {report_design_area}
 
-write_db $out_dir/cts.odb
+# The sessions of repair_corner.tcl take the database from here.
+write_db $out_dir/repaired.odb

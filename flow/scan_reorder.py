@@ -85,9 +85,14 @@ for index, chain in sorted(ordered_chains.items()):
     scan_out = block.findBTerm(f"scan_out[{index}]")
     if scan_in is None or scan_out is None or scan_in.getNet() is None:
         sys.exit(f"scan_reorder: no scan ports for chain {index}")
+    # The chain's head keeps the net that fed it, which is the port's buffer
+    # once the placement stage has buffered the ports.
+    head_net = chains[index][0].findITerm("SI").getNet()
+    if head_net is None:
+        sys.exit(f"scan_reorder: the head of chain {index} has no scan input net")
     for inst in chain:
         inst.findITerm("SI").disconnect()
-    chain[0].findITerm("SI").connect(scan_in.getNet())
+    chain[0].findITerm("SI").connect(head_net)
     for previous, current in zip(chain, chain[1:]):
         current.findITerm("SI").connect(previous.findITerm("QN").getNet())
 
