@@ -170,19 +170,24 @@ $(REORDERED_DB): $(CTS_DIR)/reorder.md5
 $(CTS_DIR)/repair.md5: $(REORDERED_DB) FORCE
 	$(call stamp,$(REORDERED_DB) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/repair.tcl flow/repair_corner.tcl flow/timing.tcl $(OPENROAD_COMMON),REPAIR_CORNERS SIGNAL_LAYERS CLOCK_LAYERS HOLD_MARGIN_PS)
 
-# Repair with both corners, then hold at each corner and setup in shift in
-# sessions of one corner, as sign-off times them (flow/repair_corner.tcl).
+# Slew and setup repair, then hold at each corner and in each mode, and
+# setup in shift, in sessions of one corner each, as sign-off times them
+# (flow/repair_corner.tcl). The functional constraints also stand for the
+# memory test's, which hold the same pins.
 $(CTS_DB): $(CTS_DIR)/repair.md5
-	$(call run,repair,env CORNERS="$(REPAIR_CORNERS)" openroad -exit flow/repair.tcl)
+	$(call run,repair,env CORNERS=slow openroad -exit flow/repair.tcl)
 	$(call run,repair_fast,env CORNERS=fast REPAIR_NAME=fast REPAIR_STEPS=hold \
 	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) REPAIR_IN=$(CTS_DIR)/repaired.odb REPAIR_OUT=$(CTS_DIR)/repaired_fast.odb \
 	    openroad -exit flow/repair_corner.tcl)
+	$(call run,repair_fast_shift,env CORNERS=fast SDC_FILE=constraints/shift.sdc REPAIR_NAME=fast_shift REPAIR_STEPS=hold \
+	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) REPAIR_IN=$(CTS_DIR)/repaired_fast.odb REPAIR_OUT=$(CTS_DIR)/repaired_fast_shift.odb \
+	    openroad -exit flow/repair_corner.tcl)
 	$(call run,repair_slow,env CORNERS=slow REPAIR_NAME=slow REPAIR_STEPS="hold setup" \
 	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SETUP_MARGIN_PS=5 \
-	    REPAIR_IN=$(CTS_DIR)/repaired_fast.odb REPAIR_OUT=$(CTS_DIR)/repaired_slow.odb \
+	    REPAIR_IN=$(CTS_DIR)/repaired_fast_shift.odb REPAIR_OUT=$(CTS_DIR)/repaired_slow.odb \
 	    openroad -exit flow/repair_corner.tcl)
-	$(call run,repair_shift,env CORNERS=slow SDC_FILE=constraints/shift.sdc REPAIR_NAME=shift REPAIR_STEPS=setup \
-	    SETUP_MARGIN_PS=20 REPAIR_IN=$(CTS_DIR)/repaired_slow.odb REPAIR_OUT=$@ \
+	$(call run,repair_shift,env CORNERS=slow SDC_FILE=constraints/shift.sdc REPAIR_NAME=shift REPAIR_STEPS="hold setup" \
+	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SETUP_MARGIN_PS=20 REPAIR_IN=$(CTS_DIR)/repaired_slow.odb REPAIR_OUT=$@ \
 	    openroad -exit flow/repair_corner.tcl)
 
 # ------------------------------------------------------------------------------
@@ -214,19 +219,32 @@ $(ROUTE_DIR)/extract.md5: $(ROUTED_DB) FORCE
 	$(call stamp,$(ROUTED_DB) flow/extract.tcl $(OPENROAD_COMMON),)
 
 $(ROUTED_SPEF): $(ROUTE_DIR)/extract.md5
-	$(call run,extract,env CORNERS="$(REPAIR_CORNERS)" EXTRACT_DB=$(ROUTED_DB) EXTRACT_SPEF=$@ \
+	$(call run,extract,env CORNERS=slow EXTRACT_DB=$(ROUTED_DB) EXTRACT_SPEF=$@ \
 	    EXTRACT_REPORT=$(ROUTE_DIR)/routed_timing.rpt openroad -exit flow/extract.tcl)
 
 $(ROUTE_DIR)/eco.md5: $(ROUTED_DB) $(ROUTED_SPEF) FORCE
-	$(call stamp,$(ROUTED_DB) $(ROUTED_SPEF) $(SDC_FILE) constraints/common.tcl flow/eco.tcl flow/timing.tcl $(OPENROAD_COMMON),REPAIR_CORNERS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CORES)
+	$(call stamp,$(ROUTED_DB) $(ROUTED_SPEF) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/eco.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS)
+
+# Two rounds of threshold-voltage swaps (flow/eco.tcl): the fast corner lists
+# the cells on its hold misses in each mode, the slow corner slows them where
+# setup allows and repairs its own misses; a last session times the result
+# at the fast corner. No cell moves and no wire changes.
+ECO_ENV := env ROUTED_SPEF=$(ROUTED_SPEF)
 
 $(ECO_DB): $(ROUTE_DIR)/eco.md5
-	$(call run,eco,env CORNERS="$(REPAIR_CORNERS)" NUM_CORES=$(ROUTE_CORES) openroad -exit flow/eco.tcl)
-
-# Timing of the repaired database on a new extraction, for the record.
-$(ROUTE_DIR)/eco_extracted_timing.rpt: $(ECO_DB) flow/extract.tcl
-	$(call run,eco_extract,env CORNERS="$(REPAIR_CORNERS)" EXTRACT_DB=$(ECO_DB) EXTRACT_SPEF=$(ROUTE_DIR)/eco.spef \
-	    EXTRACT_REPORT=$@ openroad -exit flow/extract.tcl)
+	$(call run,eco_collect_1,$(ECO_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast_1 ECO_IN=$(ROUTED_DB) \
+	    ECO_LIST=$(ROUTE_DIR)/eco_hold_1.txt openroad -exit flow/eco.tcl)
+	$(call run,eco_collect_1_shift,$(ECO_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=collect \
+	    ECO_NAME=fast_shift_1 ECO_IN=$(ROUTED_DB) ECO_LIST=$(ROUTE_DIR)/eco_hold_1_shift.txt openroad -exit flow/eco.tcl)
+	$(call run,eco_apply_1,$(ECO_ENV) CORNERS=slow ECO_STEP=apply ECO_NAME=slow_1 ECO_IN=$(ROUTED_DB) \
+	    ECO_OUT=$(ROUTE_DIR)/eco_1.odb ECO_LIST="$(ROUTE_DIR)/eco_hold_1.txt $(ROUTE_DIR)/eco_hold_1_shift.txt" \
+	    openroad -exit flow/eco.tcl)
+	$(call run,eco_collect_2,$(ECO_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast_2 ECO_IN=$(ROUTE_DIR)/eco_1.odb \
+	    ECO_LIST=$(ROUTE_DIR)/eco_hold_2.txt openroad -exit flow/eco.tcl)
+	$(call run,eco_apply_2,$(ECO_ENV) CORNERS=slow ECO_STEP=apply ECO_NAME=slow_2 ECO_IN=$(ROUTE_DIR)/eco_1.odb \
+	    ECO_OUT=$@ ECO_LIST=$(ROUTE_DIR)/eco_hold_2.txt openroad -exit flow/eco.tcl)
+	$(call run,eco_report,$(ECO_ENV) CORNERS=fast ECO_STEP=report ECO_NAME=fast_final ECO_IN=$@ \
+	    openroad -exit flow/eco.tcl)
 
 # ------------------------------------------------------------------------------
 # Fill, final database and GDS
@@ -308,7 +326,7 @@ place:     $(PLACED_DB)
 image:     $(PLACE_DIR)/placed.png
 cts:       $(CTS_DB)
 route:     $(ROUTED_DB)
-eco:       $(ECO_DB) $(ROUTE_DIR)/eco_extracted_timing.rpt
+eco:       $(ECO_DB)
 finish:    $(FINAL_DB)
 gds:       $(FINAL_GDS) $(FINAL_DIR)/routed.png
 views:     $(VIEW_FILES)

@@ -55,7 +55,7 @@ foreach net $macro_input_nets {
 }
 set macro_input_nets [dict values $unique_nets]
 
-# As after the tree, the test pins are released for hold repair only.
+# As after the tree, the test pins keep the mode's values for hold repair.
 global_route -start_incremental
 foreach step $::env(REPAIR_STEPS) {
     switch -- $step {
@@ -66,11 +66,9 @@ foreach step $::env(REPAIR_STEPS) {
             repair_timing -setup -setup_margin 5
         }
         hold {
-            unset_case_analysis [get_ports {scan_enable test_mode}]
             set_dont_touch $macro_input_nets
             repair_timing -hold -hold_margin 5 -max_buffer_percent 20
             unset_dont_touch $macro_input_nets
-            set_case_analysis 0 [get_ports {scan_enable test_mode}]
         }
         default {
             error "unknown repair step $step"

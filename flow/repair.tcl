@@ -1,5 +1,5 @@
 # ==============================================================================
-# repair.tcl : setup and hold repair with the built clock tree
+# repair.tcl : slew and setup repair with the built clock tree
 # ==============================================================================
 
 read_db $::env(CTS_DIR)/reordered.odb
@@ -29,37 +29,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 
-# Hold delay is kept off the nets into the macro pins, so the buffers go ahead
-# of the collars' test multiplexers, where they delay only the one path that
-# needs them and not the shared SRAM read chain.
-set macro_input_nets {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ne "clk"} {
-            lappend macro_input_nets {*}[get_nets -quiet -of_objects $pin]
-        }
-    }
-}
-set unique_nets [dict create]
-foreach net $macro_input_nets {
-    dict set unique_nets [get_full_name $net] $net
-}
-set macro_input_nets [dict values $unique_nets]
-puts "macro input nets kept free of hold buffers: [llength $macro_input_nets]"
-
-# scan_enable and test_mode are released for hold repair only, so that the
-# shift paths of the chains are repaired with the functional ones. Their
-# setup is checked at the 10 ns shift period, not here.
-unset_case_analysis [get_ports {scan_enable test_mode}]
-set_dont_touch $macro_input_nets
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-unset_dont_touch $macro_input_nets
-set_case_analysis 0 [get_ports {scan_enable test_mode}]
-
-repair_timing -setup -setup_margin 5
+# Hold is repaired in the sessions of repair_corner.tcl, one corner each.
 
 detailed_placement
 optimize_mirroring
@@ -75,11 +45,9 @@ foreach command {
     {report_clock_skew -setup -digits 1}
     {report_clock_skew -hold -digits 1}
     {report_worst_slack -max -digits 1}
-    {report_worst_slack -min -digits 1}
     {report_tns -digits 1}
     {report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1}
-    {report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1}
-    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+        {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 } {
     tee -file $out_dir/timing.rpt -append $command
 }

@@ -29,14 +29,6 @@ set block   [ord::get_db_block]
 set name    $::env(REPAIR_NAME)
 set report  $out_dir/timing_$name.rpt
 
-# The functional constraints hold scan_enable and test_mode at 0, the shift
-# ones test_mode at 1. The values are read from the mode's file, so that
-# hold repair can release the pins and set them again.
-set channel [open $::env(SDC_FILE)]
-set sdc_text [read $channel]
-close $channel
-set held [regexp -all -inline -line {^set_case_analysis (\d) \[get_ports (\w+)\]} $sdc_text]
-
 estimate_parasitics -placement
 
 proc corner_report {title} {
@@ -80,17 +72,12 @@ set changed 0
 foreach step $::env(REPAIR_STEPS) {
     switch -- $step {
         hold {
-            # The test pins are released, so that the shift paths of the
-            # chains are repaired with the functional ones.
-            foreach {line value port} $held {
-                unset_case_analysis [get_ports $port]
-            }
+            # The test pins keep the mode's values. Released, they hid the
+            # hold misses at scan inputs between clock leaves that the mode
+            # shows (-18.5 ps at global routing on run r004's tree).
             set_dont_touch $macro_input_nets
             repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
             unset_dont_touch $macro_input_nets
-            foreach {line value port} $held {
-                set_case_analysis $value [get_ports $port]
-            }
         }
         setup {
             repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
