@@ -375,14 +375,14 @@ clock-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bvsp_$(corner).lib)
 floorplan-final: $(FINAL_DB)
 	openroad -python -exit scripts/check_floorplan.py $(FINAL_DB)
 
-# Every check runs even after another has failed, and the target fails at
-# the end if any did.
+# The checks run side by side (sign-off with SIGNOFF_CORES threads, the
+# clock check with four), and every one runs even after another has failed;
+# the target fails at the end if any did.
+SIGNOFF_CHECKS := signoff-run scan-shift four-state clock-check floorplan-final
+
 signoff: $(FINAL_GDS) $(FINAL_DIR)/routed.png $(VIEW_FILES)
-	@failed=""; \
-	for check in signoff-run scan-shift four-state clock-check floorplan-final; do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	@if $(MAKE) --no-print-directory -k -j 5 $(SIGNOFF_CHECKS); then echo "checks passed: $(SIGNOFF_CHECKS)"; \
+	else echo "failed: one or more of $(SIGNOFF_CHECKS), see the lines above"; exit 1; fi
 
 clean:
 	rm -rf $(DESIGN_DIR)
