@@ -157,19 +157,25 @@ SoC confirms it, in die coordinates from the lower-left die corner.
    item                     value
    =======================  ==================================================
    pad size                 16 um x 16 um
+   pad columns              x = 12.5 + 25k um, k = 0 to 11 (25 um apart)
+   VDD pads                 even k, x = 12.5 + 50j um, j = 0 to 5
+   VSS pads                 odd k, x = 37.5 + 50j um, j = 0 to 5
    pad rows                 y = 25, 75 and 125 um (50 um apart)
-   VSS pads                 x = 25 + 50k um, k = 0 to 4
-   VDD pads                 x = 50 + 50k um, k = 0 to 4
    pitch of one rail        50 um in both directions
-   pads on the outline      15 a rail
-   feed                     four points 4 um apart along the M9 strap under
-                            each pad
+   pads on the outline      18 a rail
+   feed                     the M9 strap under each pad, over the full 16 um
+                            of the pad, in 1.6 um steps
    =======================  ==================================================
 
-The power grid places an M9 strap of each net, 1.6 um wide, under every pad
-of that net, centred 0.8 um west of the pad's centre. If the SoC's bump map or the final outline differs,
-the sources are derived again from the real grid and the IR drop is analysed
-again.
+The power grid places an M9 strap of each net, 8 um wide, centred under every
+column of pads of that net. The westmost column carries VDD and the eastmost
+VSS, so each corner macro has a column of one rail over it and one of the other
+rail 25 um away. If the SoC's bump map or the final outline differs, the
+sources are derived again from the real grid and the IR drop is analysed again.
+
+The sources of the drop analysis are written from this map by
+``scripts/bump_sources.py`` into ``signoff/bvsp.toml``.
+
 
 9 Hand-off views
 ================

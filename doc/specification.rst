@@ -796,6 +796,16 @@ both horizontal, so without the M7 straps an M8 strap that does not lie over an
 M6 strap of its net would reach only M9. The M7 straps are charged against the
 signal tracks. The M9 straps are the block's supply pins.
 
+Each macro also has M7 straps of its own every 4.2 um, joined to M6 and M8,
+because the sparse M7 of the core grid left up to 20 um of M6 between a
+corner macro's supply and the mesh. M8 straps are 2 um wide every 6 um over
+the macro rows and every 25 um over the middle band; M9 straps are 8 um wide,
+one under each column of bump pads, 25 um apart, VDD at the west edge and VSS
+at the east edge. On run r004's routed database with this grid rebuilt and
+the assumed bump map of the integration notes, sign-off read 1.02% of drop on
+VDD and 1.06% on VSS (against 4.42% and 6.45% on r004's own grid); the grid
+has not yet been routed with the signals.
+
 The static IR-drop limit is 3% of the supply per rail. It is this block's own
 share, since the drops of the block and the SoC add. It is analysed with the
 sources on the M9 strap segments under the SoC's bump pads, whose pitch and size

@@ -30,18 +30,21 @@ set core_low   [lindex $core 1]
 set core_high  [lindex $core 3]
 set row_height 42.0
 
-# The SoC's bumps sit over VSS at x = 25 + 50k um and VDD at x = 50 + 50k um
-# of the die. Each M9 strap comes out 0.8 um west of its pad's centre,
-# within the pad, and the grid's first strap takes VSS.
-set bump_pitch   50.0
-set m9_width     1.6
-set m9_offset    [expr {25.0 - $core_left - $m9_width / 2}]
-set m9_spacing   [expr {$bump_pitch / 2 - $m9_width}]
+# The SoC's bump columns stand 25 um apart from x = 12.5 um of the die, VDD
+# first, so the west edge gets VDD and the east edge VSS. Each M9 strap is
+# centred under its column of pads.
+set die          [ord::get_die_area]
+set die_left     [lindex $die 0]
+set bump_pitch   25.0
+set bump_first_x 12.5
+set m9_width     8.0
+set m9_offset    [expr {$die_left + $bump_first_x - $core_left}]
 
-# M8 runs every 10 um over the macro rows, which draw 3 mW a macro, and every
-# 25 um over the middle band.
-set m8_width       1.6
-set m8_row_pitch   10.0
+# M8 runs every 6 um over the macro rows, which draw 3 mW a macro, and every
+# 25 um over the middle band. At 2 um, the layer's widest, the deck asks for
+# 1 um between straps.
+set m8_width       2.0
+set m8_row_pitch   6.0
 set m8_band_pitch  25.0
 set m8_row_straps  [expr {int($row_height / $m8_row_pitch)}]
 set band_height    [expr {$core_high - $core_low - 2 * $row_height}]
@@ -75,8 +78,8 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_band_pi
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_row_pitch / 2 - $m8_width}] \
     -pitch $m8_row_pitch -offset $m8_north_offset -number_of_straps $m8_row_straps
 
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
-    -pitch $bump_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
+    -pitch [expr {2 * $bump_pitch}] -offset $m9_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -92,10 +95,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 
 # The M5 straps of the core grid cross every macro, and vias drop from them to
-# the macro's own M4 supply bars.
+# the macro's own M4 supply bars. The sparse M7 of the core grid leaves up to
+# 20 um of M6 between a macro's supply and the mesh, so each macro gets M7
+# straps of its own every 4.2 um. They take about a quarter of the M7 tracks
+# over the macros.
+set macro_m7_pitch 4.2
 define_pdn_grid -name macros -voltage_domains {CORE} -macro -cells {fakeram_256x64} \
     -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M7 -width $m7_width -spacing [expr {$macro_m7_pitch / 2 - $m7_width}] \
+    -pitch $macro_m7_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
