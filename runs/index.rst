@@ -17,6 +17,7 @@ the stage reached does not produce.
    r002   2026-12-23  af45b70   placement   +25.8     0         --      --        --      24,862
    r003   2026-12-24  a6d4f27   gl. route   -12.0     -15.1     -34.4   0         27,037  25,991
    r004   2026-12-24  ea36855   sign-off    +2.2      0         -45.5   0         0       25,991
+   r005   2026-12-24  8f4d92c   gl. route   +9.0      0         +5.0    0         --      25,391
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -36,6 +37,13 @@ extraction (setup in ``shift`` misses by 118.7 ps on one bounded path), its
 DRC count is the detailed router's last, and its area is that after the
 clock tree, as in r003. Its record is r004_routed.rst; its sign-off figures
 are in signoff.csv.
+
+Run r005 is a clean run with hold repaired at one corner a session, port
+buffers and the shift repair; it was stopped in detailed routing, whose first
+pass left 39,815 violations. Its WNS and hold are the flow's estimates after
+global routing, each from its own corner's session (setup at SS, hold at FF),
+and its area is that after the clock tree and repair. Its record is
+r005_clean_run.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
