@@ -193,4 +193,38 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL \
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# ------------------------------------------------------------------------------
+# Non-default rules
+# ------------------------------------------------------------------------------
+
+# The builder gives the root net of each tree double spacing. With a gate
+# cloned for every 24 registers, each clone's net is the root of a tree of
+# its own and reaches the registers' clock pins directly, so 842 nets down to
+# the registers kept double spacing (run r005, against 3 in r004), and the
+# first detailed-routing pass met three to ten times the metal spacing
+# violations on M2 to M4. The rule stays on the trunk nets and is taken off
+# every net that reaches a register, latch or macro clock pin.
+set ndr_removed 0
+set ndr_kept 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    set to_sink 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"
+            && [regexp {^(SDF|DFF|DHL|DLL|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
+            set to_sink 1
+            break
+        }
+    }
+    if {$to_sink} {
+        $net setNonDefaultRule NULL
+        incr ndr_removed
+    } else {
+        incr ndr_kept
+    }
+}
+puts "clock nets with double spacing: $ndr_kept kept on the trunk, $ndr_removed taken off nets to registers"
+
 write_db $out_dir/tree.odb

@@ -120,15 +120,19 @@ pace is load: study runs of 4 threads shared the machine during the first
 pass (cpu time 14 h 6 min against 8 h 1 min for r004's first pass).
 
 The cell count after global routing (86,325) is below r004's (87,213), so
-the cause is not the number of cells. What changed between the two routed
-databases is the clock tree (more clock gates and leaf nets, each with the
-root's non-default rule where the builder gives one), the 539 port buffers
-placed at the pins along the edges, and the distribution of the hold
-buffers. The violation report is written every five passes and the run
-ended before the first one, so the markers' positions, which would tell the
-three apart, were not seen. The next pass writes the report after the first
-pass and judges the global-routing congestion map and the marker map before
-routing on.
+the cause is not the number of cells. A count on the two global-routing
+databases found it in the clock nets' non-default rule, which doubles their
+spacing: r004 had 800 nets with the rule, of which 3 had more than ten pins;
+r005 has 1,699, of which 842 have more than ten. The tree builder gives the
+root net of each tree the rule, and with a gate cloned for every 24
+registers, each clone's net is the root of its own tree and runs straight to
+the registers' clock pins, so double-spaced wires reached 842 groups of
+register pins on M2 to M4, where the spacing violations rose. The 539 port
+buffers add about 680 cells within 5 um of the die edge (3,066 against
+2,382), a smaller change. The violation report is written every five passes
+and the run ended before the first one, so the markers' positions were not
+seen. ``flow/cts.tcl`` now takes the rule off every clock net that reaches a
+register, latch or macro clock pin, and keeps it on the trunk (section 7).
 
 6 Threshold-voltage swaps on the routed database
 ================================================
@@ -149,3 +153,8 @@ its own yet.
 No routed database, no sign-off. The flow changes of this run are
 committed; their figures after routing, and ``make signoff`` from a clean
 checkout, remain open. r004 stays the last signed-off run.
+
+The clock-tree stage with the rule taken off the register nets was run again
+on r005's placed database: the tree and its balance are unchanged (331.3 ps
+and 44.6 ps at SS), and 845 nets lost the rule while 854 trunk nets kept it.
+The stages after it were not run with that change.
