@@ -769,20 +769,33 @@ skew limits of section 6, in these steps:
    branches, ungated leaves and macro clock buffers are delayed by chains of
    buffers toward 305 ps at SS, measured on the late arrival with its derate,
    the figure that the insertion limit is judged on.
-6. The scan chains are reordered by clock leaf (section 9.2).
+6. The double spacing that the builder gives each tree's root net stays on
+   the trunk and is taken off every net that reaches a register, latch or
+   macro clock pin, since each cloned gate's net is a root of its own.
+7. The scan chains are reordered by clock leaf (section 9.2).
+8. Setup and slew are repaired at the slow corner, then hold at the fast
+   corner and at the slow one, each with the mode's test pins held and in
+   modes ``func`` and ``shift``, in sessions of one corner each, because with
+   both corners in one session the fast corner's hold was judged too
+   optimistically. Hold keeps a margin of 10 ps.
 
 Routing follows in these steps:
 
 1. Global routing keeps 65% of the M2 tracks, 50% of M3 and 25% of M4 back
    from its own use, and 15% on M5 to M7, because M2 and M3 carry the cell
    pins and M4 the macro pin escapes, and the detailed router met most of its
-   conflicts there. Setup and hold are repaired once more on its estimate.
+   conflicts there. Setup, slew and hold are repaired once more on its
+   estimate at the slow corner, then hold at the fast corner, each in a
+   session that routes again.
 2. Detailed routing runs alone at a fixed 12 threads, because it needs about
    30 GB and its result depends on the thread count.
 3. The routed database is extracted with the kit's one set of rules, which
    serves every corner, in a session that writes only the parasitics.
-4. The remaining setup and hold misses are repaired on the extracted timing,
-   and only the nets that changed are routed again.
+4. The remaining misses are repaired on the extracted timing by swapping
+   threshold-voltage flavours only, which moves no cell and changes no wire:
+   cells on the fast corner's hold misses are slowed where the slow corner's
+   setup allows, cells on setup misses and drivers of nets over the slew
+   limit are sped up.
 5. Fill cells of each threshold flavor close the rows, and the database and
    DEF are written before any other extraction.
 
