@@ -19,7 +19,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # does not converge can be judged and stopped early.
 detailed_route \
     -output_drc $out_dir/route_drc.rpt \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
     -droute_end_iter 64 \
     -verbose 1
 
