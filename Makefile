@@ -195,15 +195,26 @@ $(CTS_DB): $(CTS_DIR)/repair.md5
 # ------------------------------------------------------------------------------
 
 $(ROUTE_DIR)/inputs.md5: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SDC_FILE) constraints/common.tcl flow/global_route.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS)
+	$(call stamp,$(CTS_DB) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/global_route.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS HOLD_MARGIN_PS)
 
-# One session a corner: slew, setup and hold at the slow corner, then hold
-# at the fast one, each on its own global routes.
+# One session a corner and mode, each on its own global routes: slew, setup
+# and hold at the slow corner and hold at the fast one in func, then hold at
+# the fast corner and hold and setup at the slow one in shift, which run
+# r006's sign-off missed by up to 20.9 ps of hold at FF with no shift session
+# at this stage.
 $(GLOBAL_ROUTE_DB): $(ROUTE_DIR)/inputs.md5
-	$(call run,global_route_slow,env CORNERS=slow REPAIR_STEPS="design setup hold" \
-	    GR_IN=$(CTS_DB) GR_OUT=$(ROUTE_DIR)/global_route_slow.odb openroad -exit flow/global_route.tcl)
-	$(call run,global_route_fast,env CORNERS=fast REPAIR_STEPS=hold \
-	    GR_IN=$(ROUTE_DIR)/global_route_slow.odb GR_OUT=$@ openroad -exit flow/global_route.tcl)
+	$(call run,global_route_slow,env CORNERS=slow GR_NAME=slow REPAIR_STEPS="design setup hold" \
+	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GR_IN=$(CTS_DB) GR_OUT=$(ROUTE_DIR)/global_route_slow.odb \
+	    openroad -exit flow/global_route.tcl)
+	$(call run,global_route_fast,env CORNERS=fast GR_NAME=fast REPAIR_STEPS=hold \
+	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GR_IN=$(ROUTE_DIR)/global_route_slow.odb GR_OUT=$(ROUTE_DIR)/global_route_fast.odb \
+	    openroad -exit flow/global_route.tcl)
+	$(call run,global_route_fast_shift,env CORNERS=fast GR_NAME=fast_shift SDC_FILE=constraints/shift.sdc REPAIR_STEPS=hold \
+	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GR_IN=$(ROUTE_DIR)/global_route_fast.odb \
+	    GR_OUT=$(ROUTE_DIR)/global_route_fast_shift.odb openroad -exit flow/global_route.tcl)
+	$(call run,global_route_slow_shift,env CORNERS=slow GR_NAME=slow_shift SDC_FILE=constraints/shift.sdc \
+	    REPAIR_STEPS="hold setup" HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GR_IN=$(ROUTE_DIR)/global_route_fast_shift.odb \
+	    GR_OUT=$@ openroad -exit flow/global_route.tcl)
 
 $(ROUTE_DIR)/detail.md5: $(GLOBAL_ROUTE_DB) FORCE
 	$(call stamp,$(GLOBAL_ROUTE_DB) flow/detail_route.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CORES)

@@ -203,8 +203,12 @@ if {[llength $builder_delays]} {
 # The builder gives every gated net a root buffer and leaf buffers of its
 # own, so a gate of 15 registers has two buffer stages below it that the
 # free registers do not have. Where the branch is small enough for one
-# buffer, the root buffer takes every sink and its leaf buffers go.
+# buffer, the root buffer takes every sink and its leaf buffers go, if the
+# sinks lie close together: one root buffer with 24 sinks over 140 um of wire
+# read 91.5 ps of clock slew at TT against the limit of 60 (run r006), so
+# the sinks' box may span at most 40 um, half its perimeter.
 set small_branch_sinks 24
+set small_branch_span  [expr {40 * [$balance_block getDbUnitsPerMicron]}]
 set small_leaves {}
 foreach inst [$balance_block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -222,6 +226,7 @@ foreach inst [$balance_block getInsts] {
     }
     set leaves {}
     set sinks  0
+    set box    {}
     foreach iterm [[[$root findITerm Y] getNet] getITerms] {
         set load [$iterm getInst]
         if {[$iterm isOutputSignal]} {
@@ -237,10 +242,17 @@ foreach inst [$balance_block getInsts] {
                 set sinks [expr {$small_branch_sinks + 1}]
             } elseif {![$sink isOutputSignal]} {
                 incr sinks
+                lassign [[$sink getInst] getLocation] x y
+                if {$box eq {}} {
+                    set box [list $x $y $x $y]
+                }
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
             }
         }
     }
-    if {[llength $leaves] && $sinks <= $small_branch_sinks} {
+    set span [expr {$box eq {} ? 0 : [lindex $box 2] - [lindex $box 0] + [lindex $box 3] - [lindex $box 1]}]
+    if {[llength $leaves] && $sinks <= $small_branch_sinks && $span <= $small_branch_span} {
         lappend small_leaves {*}$leaves
     }
 }

@@ -54,7 +54,9 @@ export CLOCK_LAYERS     ?= M4-M7
 export REPAIR_CORNERS          ?= slow fast
 export CTS_CLUSTER_SIZE        ?= 16
 
-# Hold margin of the repair at each corner after the tree, for the coupling
-# and extraction that the placement estimate lacks.
+# Hold margin of the repair at each corner after the tree and at global
+# routing, for the coupling and extraction that the estimates lack: with 5 ps
+# at global routing, run r006 read +5.2 ps of hold at FF there and -4.3 ps at
+# sign-off.
 export HOLD_MARGIN_PS          ?= 10
 export CTS_CLUSTER_DIAMETER_UM ?= 40

@@ -82,8 +82,8 @@ proc flavour_of {inst} {
     return {}
 }
 
-# Only combinational cells of the data paths are swapped: no register, clock
-# gate, latch, macro or clock-tree cell.
+# Only combinational cells of the data paths are swapped both ways: no
+# register, clock gate, latch, macro or clock-tree cell.
 proc swappable {inst} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isFixed]} {
@@ -99,6 +99,30 @@ proc swappable {inst} {
         return 0
     }
     return 1
+}
+
+# A register that launches a hold miss may take a slower flavour too: its
+# clock-to-output delay grows, and its own setup is checked at its inputs.
+# The miss of run r006 at FF (-4.3 ps) was launched by a register straight
+# into a macro input, whose net the repair leaves untouched. Clock gates and
+# latches stay as they are.
+proc slowable_register {inst} {
+    set master [$inst getMaster]
+    if {[$inst isFixed] || ![regexp {^(SDF|DFF)} [$master getName]]} {
+        return 0
+    }
+    return [expr {[llength [flavour_of $inst]] > 0}]
+}
+
+proc input_setup_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
 }
 
 # Worst setup slack at the outputs of a cell, in the SDC's unit (ps).
@@ -165,7 +189,9 @@ proc point_inst {point} {
     if {[$pin is_top_level_port]} {
         return NULL
     }
-    return [$block findInst [sta::get_full_name [$pin instance]]]
+    # The database escapes the brackets of bus names, so the instance is
+    # looked up by object, not by name.
+    return [sta::sta_to_db_inst [$pin instance]]
 }
 
 # Cells on the hold misses, worst first.
@@ -177,7 +203,8 @@ proc hold_path_cells {} {
     foreach path_end $ends {
         foreach point [get_property $path_end points] {
             set inst [point_inst $point]
-            if {$inst ne "NULL" && ![dict exists $cells [$inst getName]] && [swappable $inst]} {
+            if {$inst ne "NULL" && ![dict exists $cells [$inst getName]] \
+                    && ([swappable $inst] || [slowable_register $inst])} {
                 dict set cells [$inst getName] [get_property $path_end slack]
             }
         }
@@ -191,7 +218,11 @@ proc slow_down {names} {
     set count 0
     foreach inst_name $names {
         set inst [$block findInst $inst_name]
-        if {$inst eq "NULL" || ![swappable $inst]} {
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set register [slowable_register $inst]
+        if {![swappable $inst] && !$register} {
             continue
         }
         lassign [flavour_of $inst] stem from
@@ -202,7 +233,8 @@ proc slow_down {names} {
             if {![swap_to $inst $flavour]} {
                 continue
             }
-            if {[setup_slack $inst] >= $setup_guard} {
+            if {[setup_slack $inst] >= $setup_guard
+                    && (!$register || [input_setup_slack $inst] >= $setup_guard)} {
                 incr count
                 break
             }
@@ -218,6 +250,11 @@ proc slow_down {names} {
 
 switch -- $step {
     collect {
+        # In shift, test_mode is released as in flow/repair_corner.tcl: held
+        # at 1, it stops the clock at the collar bypass gates in OpenSTA.
+        if {[string match *shift.sdc $::env(SDC_FILE)]} {
+            unset_case_analysis [get_ports test_mode]
+        }
         set cells [hold_path_cells]
         set channel [open $::env(ECO_LIST) w]
         puts $channel "# cells on the hold misses at the $corners corner, worst path first: cell slack_ps"
@@ -282,7 +319,7 @@ switch -- $step {
                 continue
             }
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                set inst [$block findInst [sta::get_full_name [$driver instance]]]
+                set inst [sta::sta_to_db_inst [$driver instance]]
                 if {$inst ne "NULL" && [swappable $inst]} {
                     lassign [flavour_of $inst] stem from
                     if {$from ne "SL" && [swap_to $inst SL]} {

@@ -2,10 +2,12 @@
 # global_route.tcl : global routing and timing repair on routed estimates
 # ==============================================================================
 
-# The stage runs twice, in a session of one corner each, as sign-off times
-# them: with the slow corner it repairs slew, setup and hold, with the fast
-# one hold only (GR_IN, GR_OUT, REPAIR_STEPS). Estimates from global routing
-# live only in the session that routed, so each session routes again.
+# The stage runs four times, in a session of one corner and mode each, as
+# sign-off times them: in func with the slow corner it repairs slew, setup
+# and hold, with the fast one hold only, and in shift hold at the fast corner
+# and hold and setup at the slow one (GR_IN, GR_OUT, REPAIR_STEPS, SDC_FILE,
+# HOLD_MARGIN_PS). Estimates from global routing live only in the session
+# that routed, so each session routes again.
 read_db $::env(GR_IN)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
@@ -55,7 +57,29 @@ foreach net $macro_input_nets {
 }
 set macro_input_nets [dict values $unique_nets]
 
-# As after the tree, the test pins keep the mode's values for hold repair.
+# OpenSTA passes no clock edge through a clock gate whose enable is held at
+# 1, so with test_mode held at 1 in shift, the collar bypass registers behind
+# their gates were untimed here, and sign-off found 20 hold misses into their
+# scan inputs at FF (worst -20.9 ps, run r006), which sign-off times with the
+# gate passing the clock. Hold repair in shift therefore releases test_mode,
+# which times the paths of both its values, a superset of the mode's. Setup
+# keeps it held, since released it would time the functional reset path
+# against the scan bound.
+set shift_mode [string match *shift.sdc $::env(SDC_FILE)]
+proc release_test_mode {} {
+    if {$::shift_mode} {
+        unset_case_analysis [get_ports test_mode]
+    }
+}
+proc hold_test_mode {} {
+    if {$::shift_mode} {
+        set_case_analysis 1 [get_ports test_mode]
+    }
+}
+
+# As after the tree, the test pins keep the mode's values for hold repair,
+# and the fanout limit of flow/repair.tcl holds.
+set_max_fanout 32 [current_design]
 global_route -start_incremental
 foreach step $::env(REPAIR_STEPS) {
     switch -- $step {
@@ -67,7 +91,9 @@ foreach step $::env(REPAIR_STEPS) {
         }
         hold {
             set_dont_touch $macro_input_nets
-            repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+            release_test_mode
+            repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+            hold_test_mode
             unset_dont_touch $macro_input_nets
         }
         default {
@@ -76,11 +102,11 @@ foreach step $::env(REPAIR_STEPS) {
     }
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_[join $corners _].rpt
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_$::env(GR_NAME).rpt
 
 estimate_parasitics -global_routing
 
-set timing_report $out_dir/global_timing_[join $corners _].rpt
+set timing_report $out_dir/global_timing_$::env(GR_NAME).rpt
 file delete $timing_report
 foreach command {
     {report_worst_slack -max -digits 1}
@@ -91,6 +117,6 @@ foreach command {
 } {
     tee -file $timing_report -append $command
 }
-puts "global route [join $corners _]: setup endpoints missed: [sta::endpoint_violation_count max]"
-puts "global route [join $corners _]: hold endpoints missed: [sta::endpoint_violation_count min]"
+puts "global route $::env(GR_NAME): setup endpoints missed: [sta::endpoint_violation_count max]"
+puts "global route $::env(GR_NAME): hold endpoints missed: [sta::endpoint_violation_count min]"
 write_db $::env(GR_OUT)

@@ -31,13 +31,15 @@ set core_high  [lindex $core 3]
 set row_height 42.0
 
 # The SoC's bump columns stand 25 um apart from x = 12.5 um of the die, VDD
-# first, so the west edge gets VDD and the east edge VSS. Each M9 strap is
-# centred under its column of pads.
+# first, so the west edge gets VDD and the east edge VSS. Three M9 straps of
+# 2 um, the layer's widest (M9.W.5: the 8 um straps of run r006 broke it),
+# stand 5 um apart under each column of 16 um pads.
 set die          [ord::get_die_area]
 set die_left     [lindex $die 0]
 set bump_pitch   25.0
 set bump_first_x 12.5
-set m9_width     8.0
+set m9_width     2.0
+set m9_straps    {-5.0 0.0 5.0}
 set m9_offset    [expr {$die_left + $bump_first_x - $core_left}]
 
 # M8 runs every 6 um over the macro rows, which draw 3 mW a macro, and every
@@ -78,8 +80,10 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_band_pi
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_row_pitch / 2 - $m8_width}] \
     -pitch $m8_row_pitch -offset $m8_north_offset -number_of_straps $m8_row_straps
 
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-    -pitch [expr {2 * $bump_pitch}] -offset $m9_offset -starts_with POWER
+foreach m9_shift $m9_straps {
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
+        -pitch [expr {2 * $bump_pitch}] -offset [expr {$m9_offset + $m9_shift}] -starts_with POWER
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -26,6 +26,12 @@ estimate_parasitics -placement
 
 # The routed block read up to 340 ps of slew at SS where the estimate read
 # under the 320 ps limit (run r004), so the repair keeps a margin of 10%.
+# The gate clones of the tree hang their enables on the scan-enable nets,
+# which reached 84 to 127 loads over 180 to 250 um of M2 to M4; extraction
+# gave them 57 ohm/um against the estimate's 34 and up to 478 ps of slew
+# where the estimate read 271 (run r006). A fanout limit of the flow's own,
+# not of the constraints, splits such nets.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 

@@ -68,15 +68,37 @@ foreach net $macro_input_nets {
 }
 set macro_input_nets [dict values $unique_nets]
 
+# OpenSTA passes no clock edge through a clock gate whose enable is held at
+# 1, so with test_mode held at 1 in shift, the collar bypass registers behind
+# their gates were untimed here, and sign-off found 20 hold misses into their
+# scan inputs at FF (worst -20.9 ps, run r006), which sign-off times with the
+# gate passing the clock. Hold repair in shift therefore releases test_mode,
+# which times the paths of both its values, a superset of the mode's. Setup
+# keeps it held, since released it would time the functional reset path
+# against the scan bound.
+set shift_mode [string match *shift.sdc $::env(SDC_FILE)]
+proc release_test_mode {} {
+    if {$::shift_mode} {
+        unset_case_analysis [get_ports test_mode]
+    }
+}
+proc hold_test_mode {} {
+    if {$::shift_mode} {
+        set_case_analysis 1 [get_ports test_mode]
+    }
+}
+
 set changed 0
 foreach step $::env(REPAIR_STEPS) {
     switch -- $step {
         hold {
-            # The test pins keep the mode's values. Released, they hid the
-            # hold misses at scan inputs between clock leaves that the mode
-            # shows (-18.5 ps at global routing on run r004's tree).
+            # In func the test pins keep the mode's values. Released, they
+            # hid the hold misses at scan inputs between clock leaves that
+            # the mode shows (-18.5 ps at global routing on run r004's tree).
             set_dont_touch $macro_input_nets
+            release_test_mode
             repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+            hold_test_mode
             unset_dont_touch $macro_input_nets
         }
         setup {

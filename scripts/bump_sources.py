@@ -18,7 +18,8 @@ COLUMN_FIRST_UM = 12.5
 COLUMN_PITCH_UM = 25.0
 COLUMNS = 12
 ROWS_UM = (25.0, 75.0, 125.0)
-STRAP_WIDTH_UM = 8.0
+STRAP_WIDTH_UM = 2.0
+STRAP_SHIFTS_UM = (-5.0, 0.0, 5.0)
 STEP_UM = 1.6
 
 BEGIN = "# begin of the sources, written by scripts/bump_sources.py"
@@ -26,12 +27,11 @@ END = "# end of the sources"
 
 
 def points(x_centre, y_centre):
-    # Each pad feeds the strap under it over the pad's full height and the
-    # strap's full width, one point in each 1.6 um square.
-    across = int(round(STRAP_WIDTH_UM / STEP_UM))
+    # Each pad feeds the three straps under it over the pad's full height,
+    # one point on each strap's centre line every 1.6 um.
     along = int(round(PAD_UM / STEP_UM))
-    for i in range(across):
-        x = x_centre - STRAP_WIDTH_UM / 2 + (i + 0.5) * STEP_UM
+    for shift in STRAP_SHIFTS_UM:
+        x = x_centre + shift
         for j in range(along):
             y = y_centre - PAD_UM / 2 + (j + 0.5) * STEP_UM
             yield x, y
