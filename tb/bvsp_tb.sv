@@ -576,6 +576,50 @@ module bvsp_tb;
     end
   end
 
+  // Every output comes from a flop on the rising edge of clk, so it changes
+  // only in the time step of that edge, unless rst_n moves. A change after an
+  // edge shows at the falling edge, and one after the falling edge as a
+  // difference from the falling edge's sample just before the next edge. A
+  // reset lasts several cycles, so rst_n that moved shows as a new level.
+  localparam int OUTPUT_BITS = 1 + 1 + 192 + 1 + 2 + 32 + 8 + 3 + 2 + 1 + 1 + 1 + 32 + 1 + 1 + 8;
+
+  logic [OUTPUT_BITS-1:0] outputs_now;
+  logic [OUTPUT_BITS-1:0] outputs_falling;
+  logic                   reset_rising;
+  logic                   reset_falling;
+  realtime                rise_time   = 0.0;
+  realtime                change_time = 0.0;
+  bit                     outputs_known = 1'b0;
+
+  assign outputs_now = {cmd_ready, pred_valid, pred_data, pred_last, m_axi_arid, m_axi_araddr, m_axi_arlen,
+                        m_axi_arsize, m_axi_arburst, m_axi_arvalid, m_axi_rready, reg_ack, reg_rdata, mbist_done,
+                        mbist_fail, scan_out};
+
+  // An explicit wait, since a block sensitive to outputs_now alone would be
+  // taken for combinational logic and never see the time.
+  always begin
+    @(outputs_now);
+    change_time = $realtime;
+  end
+
+  always @(negedge clk) begin
+    if (armed && outputs_known && rst_n === reset_rising && change_time > rise_time) begin
+      error($sformatf("outputs changed %0.3f ns after a rising edge of clk", change_time - rise_time));
+    end
+    outputs_falling = outputs_now;
+    reset_falling   = rst_n;
+    outputs_known   = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (armed && outputs_known && rst_n === reset_falling && outputs_now !== outputs_falling) begin
+      error($sformatf("outputs changed at or after a falling edge of clk, bits %h of {cmd_ready, pred_valid, pred_data, pred_last, m_axi_ar*, m_axi_rready, reg_ack, reg_rdata, mbist_done, mbist_fail, scan_out}",
+                      outputs_now ^ outputs_falling));
+    end
+    rise_time    = $realtime;
+    reset_rising = rst_n;
+  end
+
   // ==========================================================================
   // Driver and register helpers
   // ==========================================================================
@@ -1011,6 +1055,12 @@ module bvsp_tb;
     expect_register(STATUS, STATUS_ALL, STATUS_TABLE_LOADED | STATUS_EMPTY_COMMAND, "status after an empty command");
     register_write(STATUS, STATUS_EMPTY_COMMAND);
 
+    // Below the bottom edge the samples are unspecified, but every beat comes
+    // and the memory model rejects any fill of a tile outside the picture.
+    load_case("overrun");
+    queue_commands(0, case_commands);
+    wait_drained();
+
     switch_scene("scene_b");
     load_case("edges_b");
     queue_commands(0, case_commands);
@@ -1260,6 +1310,39 @@ module bvsp_tb;
     run_batch(3);
   endtask
 
+  // The reset comes at the first beat of a bi-predicted PU of four 8x4
+  // regions that hits throughout. Its read slots then still run for about
+  // three regions, so every luma lane is filtering at the first reset edge.
+  // The first command after the reset is a PU whose first region is split
+  // 4x8, in which lanes 4 to 7 of each row stay idle, and its samples must be
+  // exact.
+  task automatic reset_in_lanes();
+    int saved_ready;
+    int target;
+    saved_ready   = ready_percent;
+    ready_percent = 100;
+    load_case("lanes");
+    queue_commands(0, 2);
+    wait_drained();
+    queue_commands(0, 1);
+    wait_drained();
+    target = beats_received + 1;
+    queue_commands(0, 1);
+    while (beats_received < target) begin
+      @(posedge clk);
+    end
+    reset_now("in the read slots of 8x4 regions");
+    program_scene();
+    write_table_entry(0, table_file[0]);
+    table_unloaded = 1'b0;
+    queue_commands(1, 1);
+    wait_drained();
+    wait_cycles(10);
+    expect_register(STATUS, STATUS_ALL, STATUS_TABLE_LOADED, "status after the first command after a reset");
+    ready_percent = saved_ready;
+    load_case("reset");
+  endtask
+
   task automatic reset_now(input string when);
     $display("reset %0d at cycle %0d, %s", resets + 1, cycle, when);
     #(period_ns * random_fraction());
@@ -1354,6 +1437,7 @@ module bvsp_tb;
       reset_now("in the middle of commands");
       recover(1'b0);
     end
+    reset_in_lanes();
 
     // in the middle of an AXI burst
     for (int round = 0; round < 3; round++) begin

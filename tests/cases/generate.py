@@ -45,7 +45,13 @@ def write_case(name, description, scene, commands, unchecked=()):
     statistics = collections.Counter()
     for index, command in enumerate(commands):
         traces = []
-        for data, last in model.command_beats(scene, command, traces):
+        if index in unchecked and command.y + command.height > scene.height:
+            # no model values below the picture, only the count and last flag
+            count = 4 * len(command.regions())
+            results = [(0, n == count - 1) for n in range(count)]
+        else:
+            results = model.command_beats(scene, command, traces)
+        for data, last in results:
             flags = (FLAG_LAST if last else 0) | (FLAG_UNCHECKED if index in unchecked else 0)
             beats.append((flags << 196) | data)
         for trace in traces:
@@ -305,6 +311,37 @@ def edge_commands_b(scene):
     return commands
 
 
+def overrun_commands(scene):
+    """PUs that reach below the bottom edge, one of them wholly below it and one
+    at the largest pu_y. The unit still fetches only tiles of the picture."""
+    bottom = scene.height - 8
+    return [
+        pu(0, bottom, 8, 16, dv_x=3, dv_y=-6, depth_view=0, **bi(0, 1)),
+        pu(64, bottom - 8, 16, 32, dv_x=-9, dv_y=20, depth_view=1, **uni(0, 2)),
+        pu(scene.width - 8, bottom, 16, 16, dv_x=5, dv_y=0, depth_view=2, **bi(3, 1)),
+        Command(pu_x=5, pu_y=300, pu_width=0, pu_height=0, dv_x=-4, dv_y=-40, depth_view=3, **uni(1, 3)),
+        Command(pu_x=2, pu_y=511, pu_width=1, pu_height=7, dv_x=0, dv_y=-32768, depth_view=0, **bi(2, 0)),
+    ]
+
+
+def lane_commands(scene):
+    """A bi-predicted PU of 8x4 regions only, so that every luma lane filters in
+    every slot, then a bi-predicted PU whose first region is split 4x8, which
+    leaves lanes 4 to 7 of each row idle."""
+    def splits(command):
+        traces = []
+        model.command_beats(scene, command, traces)
+        return [trace.split for trace in traces]
+
+    rows = [command for y in range(8, scene.height - 8, 8) for x in range(16, scene.width - 48, 8)
+            for command in [pu(x, y, 32, 8, dv_x=6, dv_y=-2, depth_view=0, **bi(0, 1))]
+            if splits(command) == [model.SPLIT_8X4] * 4]
+    firsts = [command for y in range(8, scene.height - 8, 8) for x in range(16, scene.width - 32, 8)
+              for command in [pu(x, y, 16, 8, dv_x=-5, dv_y=3, depth_view=1, **bi(1, 2))]
+              if splits(command) == [model.SPLIT_4X8, model.SPLIT_8X4]]
+    return [rows[0], firsts[0]]
+
+
 def resident_table():
     """Disparities of -17 to -76 quarter samples, so that no window of a region
     left of x = 128 reaches tile column 8, even with the chroma taps."""
@@ -425,6 +462,9 @@ def main():
     write_case("edges_a", "picture edges and extreme fields, scene a, the last two outside the picture",
                scene_a, commands, unchecked=(len(commands) - 2, len(commands) - 1))
     write_case("edges_b", "picture edges and extreme fields, scene b", scene_b, edge_commands_b(scene_b))
+    commands = overrun_commands(scene_a)
+    write_case("overrun", "commands that reach below the picture, with unspecified samples", scene_a, commands,
+               unchecked=range(len(commands)))
 
     # registers
     write_case("registers_unloaded", "a command before the table is loaded", scene_a,
@@ -450,6 +490,8 @@ def main():
 
     # resets
     write_case("reset", "commands across resets", scene_a, random_commands(rng, scene_a, 24, extreme=0.05, empty=0))
+    write_case("lanes", "8x4 regions in every lane at a reset, then a 4x8 region first", scene_a,
+               lane_commands(scene_a))
 
     # review findings
     dr2 = []
