@@ -163,12 +163,12 @@ SoC confirms it, in die coordinates from the lower-left die corner.
    pad rows                 y = 25, 75 and 125 um (50 um apart)
    pitch of one rail        50 um in both directions
    pads on the outline      18 a rail
-   feed                     the M9 strap under each pad, over the full 16 um
-                            of the pad, in 1.6 um steps
+   feed                     the three M9 straps under each pad, over the full
+                            16 um of the pad, in 1.6 um steps
    =======================  ==================================================
 
-The power grid places an M9 strap of each net, 8 um wide, centred under every
-column of pads of that net. The westmost column carries VDD and the eastmost
+The power grid places three M9 straps of each net, 2 um wide (the layer's
+widest) and 5 um apart, under every column of pads of that net. The westmost column carries VDD and the eastmost
 VSS, so each corner macro has a column of one rail over it and one of the other
 rail 25 um away. If the SoC's bump map or the final outline differs, the
 sources are derived again from the real grid and the IR drop is analysed again.

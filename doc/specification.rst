@@ -762,8 +762,8 @@ skew limits of section 6, in these steps:
 4. Each macro clock pin joins the leaf of its collar's memory-test clock gate
    through a BUFx12f beside the pin.
 5. The builder's own delay buffers are removed, and so are the leaf buffers
-   of each gated branch of at most 24 sinks, which its root buffer drives
-   alone. Late gated branches then get an SLVT ICGx2 (a gate that legalization
+   of each gated branch of at most 24 sinks within a box of 40 um half
+   perimeter, which its root buffer drives alone. Late gated branches then get an SLVT ICGx2 (a gate that legalization
    would move more than 10 um keeps its size and place), the latest gates are
    fed straight from a trunk buffer, at most four a trunk net, and early
    branches, ungated leaves and macro clock buffers are delayed by chains of
@@ -777,7 +777,11 @@ skew limits of section 6, in these steps:
    corner and at the slow one, each with the mode's test pins held and in
    modes ``func`` and ``shift``, in sessions of one corner each, because with
    both corners in one session the fast corner's hold was judged too
-   optimistically. Hold keeps a margin of 10 ps.
+   optimistically. Hold keeps a margin of 10 ps. In ``shift`` hold repair
+   releases test_mode, because held at 1 it holds the collar bypass gates'
+   enables at 1, where the flow's timer passes no clock edge. Nets are split
+   to at most 32 loads, because the long scan-enable nets read 1.7 times the
+   estimated wire resistance after extraction.
 
 Routing follows in these steps:
 
@@ -785,17 +789,18 @@ Routing follows in these steps:
    from its own use, and 15% on M5 to M7, because M2 and M3 carry the cell
    pins and M4 the macro pin escapes, and the detailed router met most of its
    conflicts there. Setup, slew and hold are repaired once more on its
-   estimate at the slow corner, then hold at the fast corner, each in a
-   session that routes again.
+   estimate at the slow corner, then hold at the fast corner, and in
+   ``shift`` hold at the fast corner and hold and setup at the slow one, each
+   in a session that routes again, with a hold margin of 10 ps.
 2. Detailed routing runs alone at a fixed 12 threads, because it needs about
    30 GB and its result depends on the thread count.
 3. The routed database is extracted with the kit's one set of rules, which
    serves every corner, in a session that writes only the parasitics.
 4. The remaining misses are repaired on the extracted timing by swapping
    threshold-voltage flavours only, which moves no cell and changes no wire:
-   cells on the fast corner's hold misses are slowed where the slow corner's
-   setup allows, cells on setup misses and drivers of nets over the slew
-   limit are sped up.
+   cells on the fast corner's hold misses, the launching registers among
+   them, are slowed where the slow corner's setup allows, cells on setup
+   misses and drivers of nets over the slew limit are sped up.
 5. Fill cells of each threshold flavor close the rows, and the database and
    DEF are written before any other extraction.
 
@@ -812,12 +817,13 @@ signal tracks. The M9 straps are the block's supply pins.
 Each macro also has M7 straps of its own every 4.2 um, joined to M6 and M8,
 because the sparse M7 of the core grid left up to 20 um of M6 between a
 corner macro's supply and the mesh. M8 straps are 2 um wide every 6 um over
-the macro rows and every 25 um over the middle band; M9 straps are 8 um wide,
-one under each column of bump pads, 25 um apart, VDD at the west edge and VSS
-at the east edge. On run r004's routed database with this grid rebuilt and
-the assumed bump map of the integration notes, sign-off read 1.02% of drop on
-VDD and 1.06% on VSS (against 4.42% and 6.45% on r004's own grid); the grid
-has not yet been routed with the signals.
+the macro rows and every 25 um over the middle band. Under each column of
+bump pads, 25 um apart, VDD at the west edge and VSS at the east edge, stand
+three M9 straps of 2 um, 5 um apart, since the deck allows M9 no wider than
+2 um (M9.W.5). With one 8 um strap a column instead, run r006 read 0.99% of
+drop on VDD and 1.06% on VSS with the assumed bump map of the integration
+notes (against 4.42% and 6.45% on r004's grid), and broke the width rule; the
+grid of three straps has not yet been routed with the signals.
 
 The static IR-drop limit is 3% of the supply per rail. It is this block's own
 share, since the drops of the block and the SoC add. It is analysed with the

@@ -18,6 +18,7 @@ the stage reached does not produce.
    r003   2026-12-24  a6d4f27   gl. route   -12.0     -15.1     -34.4   0         27,037  25,991
    r004   2026-12-24  ea36855   sign-off    +2.2      0         -45.5   0         0       25,991
    r005   2026-12-24  8f4d92c   gl. route   +9.0      0         +5.0    0         --      25,391
+   r006   2026-12-24  07d1ece   sign-off    +26.4     0         -4.3    0         0       25,391
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -44,6 +45,12 @@ pass left 39,815 violations. Its WNS and hold are the flow's estimates after
 global routing, each from its own corner's session (setup at SS, hold at FF),
 and its area is that after the clock tree and repair. Its record is
 r005_clean_run.rst.
+
+Run r006 is the first ``make signoff`` from a clean checkout to the verdict
+(SIGNOFF FAIL). Its WNS, TNS and hold are sign-off's figures in mode
+``func`` (hold at FF; in ``shift`` hold misses by up to 20.9 ps at FF), its
+DRC count is the detailed router's last, and its area is that after the clock
+tree and repair. Its record is r006_clean_signoff.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
