@@ -56,4 +56,5 @@ The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
 better tests, and b002_coverage.rst, which gives the first coverage run
 (99.75% of lines, 99.67% of branches) and the new tests that catch five of
-those survivors.
+those survivors. b003_surviving_mutants.rst gives the sharper tests for the three
+mutants that still survive, none of which they kill.
