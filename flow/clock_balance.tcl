@@ -206,15 +206,13 @@ if {[llength $builder_delays]} {
 # buffer, the root buffer takes every sink and its leaf buffers go, if the
 # sinks lie close together: one root buffer with 24 sinks over 140 um of wire
 # read 91.5 ps of clock slew at TT against the limit of 60 (run r006), so
-# the sinks' box may span at most 40 um, half its perimeter. A wider small
-# branch keeps its leaf buffers and loses its root buffer instead, so that
-# the gate drives the leaves: with all three stages, such branches were the
-# latest of the tree, up to 360 ps at SS against the 350 ps limit (run r007
-# at the tree stage, a gate of 24 registers over 44 by 50 um).
+# the sinks' box may span at most 50 um, half its perimeter: in run r006,
+# whose small branches all lost their leaf buffers, those within 50 um read
+# at most 40.2 ps at TT and those beyond up to 91.5. The gate clones are cut
+# to that span, so wider branches are rare.
 set small_branch_sinks 24
-set small_branch_span  [expr {40 * [$balance_block getDbUnitsPerMicron]}]
+set small_branch_span  [expr {50 * [$balance_block getDbUnitsPerMicron]}]
 set small_leaves {}
-set wide_roots   {}
 foreach inst [$balance_block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
@@ -257,21 +255,13 @@ foreach inst [$balance_block getInsts] {
         }
     }
     set span [expr {$box eq {} ? 0 : [lindex $box 2] - [lindex $box 0] + [lindex $box 3] - [lindex $box 1]}]
-    if {[llength $leaves] && $sinks <= $small_branch_sinks} {
-        if {$span <= $small_branch_span} {
-            lappend small_leaves {*}$leaves
-        } else {
-            lappend wide_roots $root
-        }
+    if {[llength $leaves] && $sinks <= $small_branch_sinks && $span <= $small_branch_span} {
+        lappend small_leaves {*}$leaves
     }
 }
 puts "clock balance: leaf buffers of small gated branches removed: [llength $small_leaves]"
 if {[llength $small_leaves]} {
     remove_buffers {*}[lmap inst $small_leaves {get_cells [$inst getName]}]
-}
-puts "clock balance: root buffers of wide small gated branches removed: [llength $wide_roots]"
-if {[llength $wide_roots]} {
-    remove_buffers {*}[lmap inst $wide_roots {get_cells [$inst getName]}]
 }
 
 set measured [balance_measure]

@@ -57,11 +57,32 @@ puts "macro clock pins held off the tree: [llength $macro_leaves]"
 # its registers, split by location, and each clone stands at the middle of
 # its group. Every gated branch is then a small one below a leaf of the main
 # tree. The clones share the gate's enable, so the logic is unchanged.
+# Groups are also cut until their registers span at most 50 um, half the
+# perimeter of their box, down to 4 registers: one buffer then drives each
+# group's registers within the clock slew limit, whereas a group of 24 over
+# 94 um needed two buffer stages below its gate and was the tree's latest
+# branch, 360 ps at SS against the 350 ps limit (run r007 at the tree stage).
 set clone_group_sinks 24
 set clone_gate_sinks  24
+set clone_group_span  [expr {50 * [$block getDbUnitsPerMicron]}]
+set clone_group_least 4
+
+proc clone_span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 
 proc clone_split {iterms limit} {
-    if {[llength $iterms] <= $limit} {
+    global clone_group_span clone_group_least
+    if {[llength $iterms] <= $limit
+        && ([llength $iterms] <= $clone_group_least || [clone_span $iterms] <= $clone_group_span)} {
         return [list $iterms]
     }
     set points {}
@@ -88,7 +109,8 @@ foreach gate [$block getInsts] {
     }
     set gated_net [[$gate findITerm GCLK] getNet]
     set sinks [lsearch -all -inline -not [$gated_net getITerms] [$gate findITerm GCLK]]
-    if {[llength $sinks] <= $clone_gate_sinks} {
+    if {[llength $sinks] <= $clone_gate_sinks
+        && ([llength $sinks] <= $clone_group_least || [clone_span $sinks] <= $clone_group_span)} {
         continue
     }
     set groups [clone_split $sinks $clone_group_sinks]
