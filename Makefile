@@ -371,10 +371,14 @@ ci: bench four-state place check-floorplan early
 
 SIGNOFF_CORES ?= 8
 
+# The run writes its figures to runs/signoff.csv, which is committed from a
+# run that is to stand; SIGNOFF_RECORD= leaves the file as it is.
+SIGNOFF_RECORD ?= --record
+
 .PHONY: signoff signoff-run scan-shift clock-check floorplan-final
 
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/bvsp.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/bvsp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 scan-shift: $(FINAL_DB)
 	scripts/scan_shift/run.sh $(FINAL_DIR)/bvsp.v $(CTS_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift
