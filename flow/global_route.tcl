@@ -78,13 +78,24 @@ proc hold_test_mode {} {
 }
 
 # As after the tree, the test pins keep the mode's values for hold repair,
-# and the fanout limit of flow/repair.tcl holds.
+# and the fanout limit of flow/repair.tcl holds. As there, the slew,
+# capacitance and fanout repair releases the pins that the mode's case
+# analysis holds, since the resizer skips nets held constant.
 set_max_fanout 32 [current_design]
+set case_values [regexp -all -inline {set_case_analysis\s+(\d)\s+\[get_ports\s+(\w+)\]} \
+    [read [set sdc_channel [open $::env(SDC_FILE)]]]]
+close $sdc_channel
 global_route -start_incremental
 foreach step $::env(REPAIR_STEPS) {
     switch -- $step {
         design {
+            foreach {line value port} $case_values {
+                unset_case_analysis [get_ports $port]
+            }
             repair_design -slew_margin 10 -cap_margin 10
+            foreach {line value port} $case_values {
+                set_case_analysis $value [get_ports $port]
+            }
         }
         setup {
             repair_timing -setup -setup_margin 5

@@ -30,9 +30,24 @@ estimate_parasitics -placement
 # which reached 84 to 127 loads over 180 to 250 um of M2 to M4; extraction
 # gave them 57 ohm/um against the estimate's 34 and up to 478 ps of slew
 # where the estimate read 271 (run r006). A fanout limit of the flow's own,
-# not of the constraints, splits such nets.
+# not of the constraints, splits such nets. The resizer leaves a net alone
+# while case analysis holds it constant, so with scan_enable and test_mode
+# held at 0 it skipped every scan-enable net: 97 enable pins of gate clones
+# kept 399 ps of slew at SS after the repair (run r007 at the tree stage),
+# and 608 buffers went into 279 such nets once the pins were released. The
+# pins are released for the slew, capacitance and fanout repair, which
+# holds in every mode, and held again for setup.
 set_max_fanout 32 [current_design]
+set case_values [regexp -all -inline {set_case_analysis\s+(\d)\s+\[get_ports\s+(\w+)\]} \
+    [read [set sdc_channel [open $::env(SDC_FILE)]]]]
+close $sdc_channel
+foreach {line value port} $case_values {
+    unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin 10 -cap_margin 10
+foreach {line value port} $case_values {
+    set_case_analysis $value [get_ports $port]
+}
 repair_timing -setup -setup_margin 10
 
 # Hold is repaired in the sessions of repair_corner.tcl, one corner each.
