@@ -57,6 +57,7 @@ module bvsp_tb;
   logic clock_running = 1'b1;
   logic rst_n;
   bit   armed         = 1'b0;
+  bit   ports_judged  = 1'b1;
   int   resets        = 0;
 
   // ==========================================================================
@@ -502,7 +503,7 @@ module bvsp_tb;
       mbist_hold_cycle = -1;
       cmd_valid    <= 1'b0;
       cmd_data     <= 64'd0;
-    end else if (armed) begin
+    end else if (armed && ports_judged) begin
 
       // register port
       if (reg_ack && !ack_before) begin
@@ -1389,23 +1390,45 @@ module bvsp_tb;
   endtask
 
   // Shift with every clock gate open, one capture cycle, and a reset taken
-  // straight from the pin. The chains are stitched after synthesis, so
-  // scan_out stays 0 in the RTL.
+  // straight from the pin. In shift and capture every flop of a netlist holds
+  // chain data, so the functional ports carry no transfers and are not judged
+  // until the reset. scan_out is tied low in the RTL and ends a chain in a
+  // netlist, so after a flush of constant scan_in longer than every chain it
+  // must hold one known value in either view.
+  localparam int SCAN_FLUSH  = 4096;  // over twice the longest chain
+  localparam int SCAN_STEADY = 64;
+
   task automatic scan_visit();
+    logic [7:0] flushed;
     @(posedge clk);
+    ports_judged     = 1'b0;
+    u_memory.enabled = 1'b0;
     test_mode   <= 1'b1;
     scan_enable <= 1'b1;
+    scan_in     <= 8'(random_next());
+
+    // flush, then a steady scan_out
+    repeat (SCAN_FLUSH) @(posedge clk);
+    flushed = scan_out;
+    repeat (SCAN_STEADY) begin
+      @(posedge clk);
+      if ($isunknown(scan_out) || scan_out !== flushed) begin
+        error($sformatf("scan_out reads %b, then %b, with scan_in held at %b for over %0d shifts", flushed, scan_out,
+                        scan_in, SCAN_FLUSH));
+        break;
+      end
+    end
+
+    // random chain contents
     repeat (24) begin
       @(posedge clk);
       scan_in <= 8'(random_next());
-      if (scan_out !== 8'd0) begin
-        error($sformatf("scan_out reads %b in the RTL", scan_out));
-      end
     end
     scan_enable <= 1'b0;
     repeat (2) @(posedge clk);
     $display("reset %0d at cycle %0d, in scan mode", resets + 1, cycle);
     #(period_ns * random_fraction());
+    ports_judged = 1'b1;
     assert_reset();
     release_reset();
     repeat (2) @(posedge clk);
@@ -1737,15 +1760,55 @@ module bvsp_tb;
   // Test: every cache line
   // ==========================================================================
 
+  // Texture set of a luma or chroma tile, or -1 for any other address
+  function automatic int texture_set(input logic [31:0] address);
+    int tiles_per_row;
+    int tile;
+    tiles_per_row = (scene_width + 15) / 16;
+    tile          = -1;
+    for (int view = 0; view < 4; view++) begin
+      if (address >= luma_base[view] && address < luma_base[view] + 32'(u_memory.plane_bytes[1])) begin
+        tile = int'((address - luma_base[view]) / 128);
+      end
+      if (address >= chroma_base[view] && address < chroma_base[view] + 32'(u_memory.plane_bytes[2])) begin
+        tile = int'((address - chroma_base[view]) / 64);
+      end
+    end
+    if (tile < 0) begin
+      return -1;
+    end
+    return 8 * ((tile / tiles_per_row) % 4) + (tile % tiles_per_row) % 8;
+  endfunction
+
+  // The luma tile that names a texture line
+  function automatic logic [31:0] line_key(input logic [31:0] address);
+    for (int view = 0; view < 4; view++) begin
+      if (address >= chroma_base[view] && address < chroma_base[view] + 32'(u_memory.plane_bytes[2])) begin
+        return line_partner(2'd2, address);
+      end
+    end
+    return address;
+  endfunction
+
   // The sweep names four tiles in every texture set and one in every depth
   // line, under a table of its own, so the first pass fetches each tile once.
-  // An error beat on a late fill of each ID leaves its own line invalid and
-  // every other line valid, so the second pass fetches those lines alone and
-  // the third hits throughout.
+  // An error beat on a late fill of each ID leaves its own line invalid, so
+  // the second pass fetches those lines again and the third hits throughout.
+  // A request that probes a failed tile while its way is still pinned takes
+  // another way of the set and replaces a valid line there, which is fetched
+  // again in either pass. Whether that happens depends on the order of probes
+  // and fills, so each failed texture line allows one such line of its own
+  // set, and no more.
   task automatic test_resident();
     logic [31:0] failed  [3];
     logic [31:0] partner [3];
     int          earlier [logic [31:0]];
+    int          total   [logic [31:0]];
+    int          spare   [32];
+    int          replaced [logic [31:0]];
+    bit          failed_lines [logic [31:0]];
+    logic [31:0] key;
+    int          set;
     bit          allowed;
 
     reset_unit();
@@ -1787,30 +1850,57 @@ module bvsp_tb;
       for (int id = 0; id < 3; id++) begin
         allowed |= address == failed[id] || address == partner[id];
       end
-      if (earlier[address] > (allowed ? 2 : 1)) begin
-        error($sformatf("tile 0x%08x was fetched %0d times in the first pass", address, earlier[address]));
+      if (allowed && earlier[address] > 2) begin
+        error($sformatf("tile 0x%08x of a failed line was fetched %0d times in the first pass", address,
+                        earlier[address]));
       end
     end
     expect_register(STATUS, STATUS_AXI_ERROR, STATUS_AXI_ERROR, "AXI_ERROR after the error beats");
     register_write(STATUS, STATUS_AXI_ERROR);
 
-    // only the failed lines are fetched again
+    // the failed lines again
     u_memory.clear_statistics();
     queue_commands(0, case_commands);
     wait_drained();
+    for (int id = 0; id < 3; id++) begin
+      if (earlier[failed[id]] + (u_memory.fetched.exists(failed[id]) ? u_memory.fetched[failed[id]] : 0) < 2) begin
+        error($sformatf("the line of the failed ARID %0d fill 0x%08x was not fetched again", id, failed[id]));
+      end
+    end
+
+    // at most one replaced line in the set of each failed texture line
+    for (int entry = 0; entry < 32; entry++) begin
+      spare[entry] = 0;
+    end
+    for (int id = 1; id < 3; id++) begin
+      key = line_key(failed[id]);
+      if (!failed_lines.exists(key)) begin
+        failed_lines[key] = 1'b1;
+        spare[texture_set(key)]++;
+      end
+    end
+    total = earlier;
     foreach (u_memory.fetched[address]) begin
+      total[address] = (total.exists(address) ? total[address] : 0) + u_memory.fetched[address];
+    end
+    foreach (total[address]) begin
       allowed = 1'b0;
       for (int id = 0; id < 3; id++) begin
         allowed |= address == failed[id] || address == partner[id];
       end
-      if (!allowed) begin
-        error($sformatf("tile 0x%08x was fetched again, although only the lines of fills 0x%08x, 0x%08x and 0x%08x failed",
-                        address, failed[0], failed[1], failed[2]));
+      if (allowed || (total[address] == 1 && earlier.exists(address))) begin
+        continue;
       end
-    end
-    for (int id = 0; id < 3; id++) begin
-      if (earlier[failed[id]] + (u_memory.fetched.exists(failed[id]) ? u_memory.fetched[failed[id]] : 0) < 2) begin
-        error($sformatf("the line of the failed ARID %0d fill 0x%08x was not fetched again", id, failed[id]));
+      key = line_key(address);
+      set = texture_set(address);
+      if (total[address] == 2 && set >= 0 && !replaced.exists(key) && spare[set] > 0) begin
+        replaced[key] = set;
+        spare[set]--;
+        $display("the line of tile 0x%08x, in set %0d with a failed line, was replaced and fetched again", key, set);
+      end
+      if (total[address] != 2 || !replaced.exists(key)) begin
+        error($sformatf("tile 0x%08x (texture set %0d) was fetched %0d times in the first two passes, although only the lines of fills 0x%08x, 0x%08x and 0x%08x failed, and one more line of the set of each failed texture line may be replaced",
+                        address, set, total[address], failed[0], failed[1], failed[2]));
       end
     end
 
@@ -1838,15 +1928,40 @@ module bvsp_tb;
     end
   end
 
+  // The register clock has no edge in common with clk. Its period is an odd
+  // number of quarter clk periods (9 to 15) and it starts a sixteenth of a
+  // period in, so its edges fall only at odd sixteenths of the clk period, at
+  // least 62 ps from every clk edge at 1 ns for the whole run. An edge of each
+  // clock in one time step would leave the synchronizers' sample to the order
+  // of evaluation, which differs between the RTL and a netlist.
+  localparam real REGISTER_CLEARANCE_NS = 0.05;
+
   initial begin
     int run_seed;
-    run_seed = 1;
+    int quarters;
+    real clk_period_ns;
+    run_seed      = 1;
+    clk_period_ns = 1.0;
     void'($value$plusargs("seed=%d", run_seed));
-    register_period_ns = 2.6 + 0.001 * real'((run_seed * 7919) % 1900);
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    quarters           = 9 + 2 * (run_seed % 4);
+    register_period_ns = clk_period_ns * real'(quarters) / 4.0;
     $display("register clock %0.3f ns", register_period_ns);
+    #(clk_period_ns / 16.0);
     forever begin
       #(register_period_ns / 2.0);
       reg_clk = ~reg_clk;
+    end
+  end
+
+  always @(reg_clk) begin
+    real half;
+    real phase;
+    half  = period_ns / 2.0;
+    phase = $realtime - half * $floor($realtime / half);
+    if ($realtime > 0.0 && (phase < REGISTER_CLEARANCE_NS || half - phase < REGISTER_CLEARANCE_NS)) begin
+      finish_fail($sformatf("a register clock edge at %0.3f ns lies within %0.3f ns of a clk edge", $realtime,
+                            REGISTER_CLEARANCE_NS));
     end
   end
 
