@@ -750,10 +750,13 @@ skew limits of section 6, in these steps:
 
 1. The 17 macro clock pins are taken off the clock net, so that the tree
    builder does not give the macros a tree of their own.
-2. Each clock gate of more than 24 registers is cloned once for each further
-   group of at most 24 of its registers, split by location, and each clone
-   stands at the middle of its group and shares the gate's clock, enable and
-   test enable. The logic is unchanged; every gated branch becomes small.
+2. Each clock gate of more than 24 registers, or of more than 4 registers
+   spread over more than 50 um of half perimeter, is cloned once for each
+   further group of its registers, split by location in halves until a group
+   holds at most 24 registers within 50 um of half perimeter, or at most 4.
+   Each clone stands at the middle of its group and shares the gate's clock,
+   enable and test enable. The logic is unchanged; every gated branch becomes
+   small, and one buffer drives its registers within the clock slew limit.
 3. The tree builder makes the tree from the south-edge entry with SLVT
    buffers (BUFx8 to BUFx16f, BUFx24 at the root of each net), in clusters of
    16 sinks within 40 um, with the test pins released so that the collar
@@ -762,7 +765,7 @@ skew limits of section 6, in these steps:
 4. Each macro clock pin joins the leaf of its collar's memory-test clock gate
    through a BUFx12f beside the pin.
 5. The builder's own delay buffers are removed, and so are the leaf buffers
-   of each gated branch of at most 24 sinks within a box of 40 um half
+   of each gated branch of at most 24 sinks within a box of 50 um half
    perimeter, which its root buffer drives alone. Late gated branches then get an SLVT ICGx2 (a gate that legalization
    would move more than 10 um keeps its size and place), the latest gates are
    fed straight from a trunk buffer, at most four a trunk net, and early
@@ -781,7 +784,10 @@ skew limits of section 6, in these steps:
    releases test_mode, because held at 1 it holds the collar bypass gates'
    enables at 1, where the flow's timer passes no clock edge. Nets are split
    to at most 32 loads, because the long scan-enable nets read 1.7 times the
-   estimated wire resistance after extraction.
+   estimated wire resistance after extraction. For the slew, capacitance
+   and fanout repair the test pins' case analysis is released, because the
+   repair leaves a net held constant alone, and the scan-enable nets are
+   held constant in every mode but ``shift``.
 
 Routing follows in these steps:
 
