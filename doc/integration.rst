@@ -212,4 +212,27 @@ the boundary to the neighbours.
 
 The figures of the routed block that the SoC needs (outline, pin positions,
 insertion delay and skew per mode, worst IR drop per rail) are entered here
-from the flow runs. None has been recorded yet.
+from the flow runs. Table 5 gives those of run r007 (commit afbd2d0), the
+block's second ``make signoff`` from a clean checkout; its sign-off verdict
+and open item are in the README. The pin positions are those of the LEF view
+that the run wrote; they follow the edges of Table 17 of the specification.
+
+.. table:: Table 5  Figures of the routed block, run r007
+
+   ===========================  ==============================================================
+   figure                       value
+   ===========================  ==============================================================
+   die                          298.188 um x 150.120 um (44,764 um2)
+   core                         296.028 um x 147.960 um
+   insertion delay, skew, SS    334.1 ps, 56.4 ps in func, mbist and shift
+   insertion delay, skew, TT    266.9 ps, 51.5 ps in func, mbist and shift
+   insertion delay, skew, FF    236.9 ps, 53.0 ps in func, mbist and shift
+   clock slew at TT             55.6 ps at the register clock pins
+   static IR drop               VDD 0.98% (6.87 mV), VSS 1.10% (7.73 mV), with the bump map
+                                of Table 3 and 3 mW a macro (estimates)
+   power at TT, workload        112.2 mW (estimate, typical-only macro model)
+   ===========================  ==============================================================
+
+Insertion delay and skew are the project's own measure
+(``scripts/check_clock_tree.py``) on the extracted database, from the clock
+pin to every register, clock gate, collar and macro clock pin.

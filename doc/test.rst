@@ -279,6 +279,9 @@ netlist each fail.
 
 On the placed database all eight chains traced as in the chain map, measured
 1,973 flops with ``scan_out`` inverted, and compared 3,946 bits each with no
-mismatch. The flush has not yet been run on the final netlist. The memory test
-figure of section 3.2 comes from the RTL, and the netlist memory test has not
-yet been run.
+mismatch. On the final netlist of run r007 (commit afbd2d0) the flush gave the
+same: eight chains of 1,973 flops, ``scan_out`` inverted, 3,946 bits compared
+each, no mismatch. The memory test figure of section 3.2 comes from the RTL.
+Sign-off's gate-level runs of r007 ran the memory test and the two injected
+macro faults on the synthesized and the final netlists, each from four
+starting states, and all passed.

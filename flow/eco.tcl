@@ -307,20 +307,31 @@ switch -- $step {
         puts "eco $name: cells sped up on setup misses: $sped"
 
         # Slew over the limit: the driver of the net takes the fastest
-        # flavour.
+        # flavour, a register too. In run r007 three SDFHx1 write-data
+        # registers drove their scan successor and three logic loads over 70
+        # to 104 um and read up to 362.6 ps at SS against 320; the SL flavour
+        # of the same layout brings them to 279 to 303 ps, with hold at FF
+        # unchanged (+0.4 ps, elsewhere). The next round's fast corner lists
+        # any hold miss this makes. Pin names hold bus brackets, which
+        # get_pins would read as a pattern, so the pin is looked up by name;
+        # a violator that can't be found stops the step.
         set driven 0
         tee -variable slew_text -quiet {report_check_types -max_slew -violators}
         foreach line [split $slew_text "\n"] {
             if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
                 continue
             }
-            set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-            if {![llength $net]} {
-                continue
+            set pin [sta::find_pin $pin_name]
+            if {$pin eq "" || $pin eq "NULL"} {
+                error "eco $name: no pin $pin_name of the slew report"
+            }
+            set net [$pin net]
+            if {$net eq "" || $net eq "NULL"} {
+                error "eco $name: pin $pin_name of the slew report is on no net"
             }
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                 set inst [sta::sta_to_db_inst [$driver instance]]
-                if {$inst ne "NULL" && [swappable $inst]} {
+                if {$inst ne "NULL" && ([swappable $inst] || [slowable_register $inst])} {
                     lassign [flavour_of $inst] stem from
                     if {$from ne "SL" && [swap_to $inst SL]} {
                         incr driven

@@ -19,6 +19,7 @@ the stage reached does not produce.
    r004   2026-12-24  ea36855   sign-off    +2.2      0         -45.5   0         0       25,991
    r005   2026-12-24  8f4d92c   gl. route   +9.0      0         +5.0    0         --      25,391
    r006   2026-12-24  07d1ece   sign-off    +26.4     0         -4.3    0         0       25,391
+   r007   2026-12-25  afbd2d0   sign-off    +12.0     0         +0.4    0         0       25,626
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -52,9 +53,17 @@ Run r006 is the first ``make signoff`` from a clean checkout to the verdict
 DRC count is the detailed router's last, and its area is that after the clock
 tree and repair. Its record is r006_clean_signoff.rst.
 
+Run r007 is the second ``make signoff`` from a clean checkout, with the
+changes that r006 called for. Its figures are sign-off's, as for r006 (hold
+at FF in every mode), and its area is that after the clock tree and repair.
+Its sign-off verdict is VERDICT2, on data slew at SS on three nets. Its
+record is r007_second_signoff.rst, and runs/signoff.csv holds its figures.
+
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
 better tests, and b002_coverage.rst, which gives the first coverage run
 (99.75% of lines, 99.67% of branches) and the new tests that catch five of
 those survivors. b003_surviving_mutants.rst gives the sharper tests for the three
-mutants that still survive, none of which they kill.
+mutants that still survive, none of which they kill. b004_gate_level_bench.rst
+gives the bench whose two gate-level faults are mended, with the first mutant
+check on it (93.3%, 95.0%, the same three survivors).
