@@ -20,6 +20,7 @@ the stage reached does not produce.
    r005   2026-12-24  8f4d92c   gl. route   +9.0      0         +5.0    0         --      25,391
    r006   2026-12-24  07d1ece   sign-off    +26.4     0         -4.3    0         0       25,391
    r007   2026-12-25  afbd2d0   sign-off    +12.0     0         +0.4    0         0       25,626
+   r008   2026-12-25  866920f   sign-off    +12.0     0         +0.4    0         0       25,626
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -56,8 +57,14 @@ tree and repair. Its record is r006_clean_signoff.rst.
 Run r007 is the second ``make signoff`` from a clean checkout, with the
 changes that r006 called for. Its figures are sign-off's, as for r006 (hold
 at FF in every mode), and its area is that after the clock tree and repair.
-Its sign-off verdict is VERDICT2, on data slew at SS on three nets. Its
-record is r007_second_signoff.rst, and runs/signoff.csv holds its figures.
+Its sign-off verdict is SIGNOFF OPEN, on data slew at SS on three nets. Its
+record is r007_second_signoff.rst.
+
+Run r008 restarts r007's build at the routed-database swaps, whose script
+commit 866920f mends, and runs the rest of ``make signoff``: SIGNOFF PASS in
+all three modes. Its figures and area are r007's but for data slew (worst
+315.7 ps at SS). Its record is r008_slew_swaps.rst, and runs/signoff.csv
+holds its figures.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need

@@ -123,7 +123,12 @@ so only the checks ran, from 04:41. That pass ended with these lines:
 
 .. code-block:: text
 
-PASS2_LINES
+   PASS  clocks       15 of 15 items passed, 1466 s
+   OPEN  electrical   16 of 19 items passed, 903 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN bvsp (not signed off): 27 passed; open: electrical; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
+   checks passed: signoff-run scan-shift four-state clock-check floorplan-final
 
 Table 2 gives sign-off's main figures (the second pass's equal the first's;
 ``runs/signoff.csv`` holds those the record compares).
@@ -178,13 +183,18 @@ and passed in both passes:
 6 Result
 ========
 
-RESULT_TEXT
+r007 is the second ``make signoff`` from a clean checkout, and the first whose
+only miss is one open item: SIGNOFF OPEN, on data slew at SS on three nets
+(15 pins, up to 362.6 ps against 320 ps). Setup, hold, clock tree, clock
+slew, DRC, LVS, IR drop, the gate-level runs and the project's own checks
+pass. Run r008 takes up the open item from r007's routed database.
 
 The cause of the open item is known: each of the three nets is driven by an
 SDFHx1 register over 70 to 104 um, the slew repair at global routing judged
 them on the estimate with a 10% margin, and the routed-database swaps leave
-registers alone. The fix belongs before routing (a larger slew margin on
-register outputs, or a buffer at the register), and it has not been made.
+registers alone. Run r008 speeds the three registers up by flavour on the
+routed database; a larger slew margin on register outputs before routing
+would leave the swaps less to do, and has not been made.
 Clock gate CLK pins read up to 77.1 ps of slew at TT in the flow's timer
 (12 of them on one leaf net of 16 clock gates); sign-off does not judge
 them, and the tree builder's clustering by sink count does not weigh their
