@@ -806,7 +806,8 @@ Routing follows in these steps:
    threshold-voltage flavours only, which moves no cell and changes no wire:
    cells on the fast corner's hold misses, the launching registers among
    them, are slowed where the slow corner's setup allows, cells on setup
-   misses and drivers of nets over the slew limit are sped up.
+   misses and drivers of nets over the slew limit, registers among them,
+   are sped up. A pin of the slew report that the step can't find stops it.
 5. Fill cells of each threshold flavor close the rows, and the database and
    DEF are written before any other extraction.
 
