@@ -162,6 +162,12 @@ proc same_layout {inst target} {
     return [expr {$pins eq [lsort [lmap term [$other getMTerms] {$term getName}]]}]
 }
 
+# OpenSTA's incremental update after replace_cell can leave a stale required
+# time at a vertex. On run r008's database the step's own report after the
+# swaps read -375.2 ps at SS (required 0 at luma_wdata[348]_reg/SI, whose path
+# has +873.0 ps) while a fresh session read +12.0 ps. Arrivals and required
+# times are therefore recomputed after every swap, so the slacks that the
+# next decision reads are current.
 set swaps [dict create]
 proc swap_to {inst flavour} {
     global swaps
@@ -171,6 +177,7 @@ proc swap_to {inst flavour} {
         return 0
     }
     replace_cell [get_cells [$inst getName]] [get_lib_cells */$target]
+    sta::arrivals_invalid
     if {![dict exists $swaps [$inst getName]]} {
         dict set swaps [$inst getName] $from
     }
@@ -180,6 +187,7 @@ proc swap_to {inst flavour} {
 proc swap_back {inst flavour} {
     lassign [flavour_of $inst] stem from
     replace_cell [get_cells [$inst getName]] [get_lib_cells */$stem$flavour]
+    sta::arrivals_invalid
 }
 
 # The database instance of a path point, or NULL at a port.
@@ -318,8 +326,11 @@ switch -- $step {
         set driven 0
         tee -variable slew_text -quiet {report_check_types -max_slew -violators}
         foreach line [split $slew_text "\n"] {
-            if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            if {![string match *VIOLATED* $line]} {
                 continue
+            }
+            if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+                error "eco $name: unparsed line of the slew report: $line"
             }
             set pin [sta::find_pin $pin_name]
             if {$pin eq "" || $pin eq "NULL"} {

@@ -82,9 +82,13 @@ proc hold_test_mode {} {
 # capacitance and fanout repair releases the pins that the mode's case
 # analysis holds, since the resizer skips nets held constant.
 set_max_fanout 32 [current_design]
-set case_values [regexp -all -inline {set_case_analysis\s+(\d)\s+\[get_ports\s+(\w+)\]} \
-    [read [set sdc_channel [open $::env(SDC_FILE)]]]]
+set sdc_channel [open $::env(SDC_FILE)]
+set sdc_text [read $sdc_channel]
 close $sdc_channel
+set case_values [regexp -all -inline {set_case_analysis\s+(\d)\s+\[get_ports\s+(\w+)\]} $sdc_text]
+if {[regexp -all {set_case_analysis} $sdc_text] != [llength $case_values] / 3} {
+    error "$::env(SDC_FILE): a set_case_analysis line is not of the form set_case_analysis VALUE \[get_ports NAME\]"
+}
 global_route -start_incremental
 foreach step $::env(REPAIR_STEPS) {
     switch -- $step {

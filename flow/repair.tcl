@@ -38,9 +38,13 @@ estimate_parasitics -placement
 # pins are released for the slew, capacitance and fanout repair, which
 # holds in every mode, and held again for setup.
 set_max_fanout 32 [current_design]
-set case_values [regexp -all -inline {set_case_analysis\s+(\d)\s+\[get_ports\s+(\w+)\]} \
-    [read [set sdc_channel [open $::env(SDC_FILE)]]]]
+set sdc_channel [open $::env(SDC_FILE)]
+set sdc_text [read $sdc_channel]
 close $sdc_channel
+set case_values [regexp -all -inline {set_case_analysis\s+(\d)\s+\[get_ports\s+(\w+)\]} $sdc_text]
+if {[regexp -all {set_case_analysis} $sdc_text] != [llength $case_values] / 3} {
+    error "$::env(SDC_FILE): a set_case_analysis line is not of the form set_case_analysis VALUE \[get_ports NAME\]"
+}
 foreach {line value port} $case_values {
     unset_case_analysis [get_ports $port]
 }
