@@ -108,9 +108,14 @@ gives the limits of the fields, with W and H the picture size in PICTURE_SIZE.
 
 A PU is thus 8 to 64 samples wide and tall, and gives
 ``(pu_width + 1) (pu_height + 1)`` regions of four beats each. A command outside
-the limits of table 3 still gives exactly four beats for each region, with
-unspecified sample values, and never hangs the unit. A command with ``use_l0``
-and ``use_l1`` both 0 gives no beats, reads no memory and sets
+the limits of table 3 still gives exactly four beats for each region and never
+hangs the unit. A region that lies right of the picture is predicted at the
+picture's last region column, and a region below it at the last region row,
+with the command's own disparity and views (specification, section 2.2). Its
+samples are therefore those of a region inside the picture, and no tile outside
+the picture is read. A command that names a view whose base registers hold no
+picture of the size in PICTURE_SIZE gives unspecified sample values. A command
+with ``use_l0`` and ``use_l1`` both 0 gives no beats, reads no memory and sets
 STATUS.EMPTY_COMMAND. A command that the intake takes while the disparity
 table is not loaded uses whatever the table holds, so its sample values are
 unspecified, and it sets STATUS.TABLE_UNLOADED.

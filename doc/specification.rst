@@ -49,14 +49,18 @@ of the interface specification. The PU is
 * ``wP = 8 * (pu_width + 1)`` and ``hP = 8 * (pu_height + 1)``.
 
 A command must satisfy ``xP + wP <= W`` and ``yP + hP <= H``. A command outside
-this limit still gives exactly four beats for each region, with unspecified
-sample values, and never hangs the unit. A command with ``use_l0`` and
-``use_l1`` both 0 gives no beats, reads no memory and sets the status bit
-EMPTY_COMMAND.
+this limit still gives exactly four beats for each region and never hangs the
+unit. A command with ``use_l0`` and ``use_l1`` both 0 gives no beats, reads no
+memory and sets the status bit EMPTY_COMMAND.
 
 The PU is walked in 8x8 regions in raster order. For ``ry`` from 0 to
 ``hP/8 - 1`` and, inside it, ``rx`` from 0 to ``wP/8 - 1``, the region lies at
-``(xR, yR) = (xP + 8 rx, yP + 8 ry)``.
+
+``(xR, yR) = (min(xP + 8 rx, W - 8), min(yP + 8 ry, H - 8))``.
+
+Within the limit the minimum has no effect. A region of a command outside it
+that lies right of the picture or below it is moved to the picture's last
+region column or row, and everything that follows uses the moved position.
 
 2.3 Depth block and split
 -------------------------

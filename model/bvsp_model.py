@@ -116,10 +116,12 @@ class Command:
                                                            (self.use_l1, self.view_l1)))
                 if used]
 
-    def regions(self):
+    def regions(self, scene):
+        """Region origins in raster order. A region right of or below the picture
+        takes the picture's last region column or row."""
         if not self.lists():
             return []
-        return [(self.x + 8 * column, self.y + 8 * row)
+        return [(min(self.x + 8 * column, scene.width - 8), min(self.y + 8 * row, scene.height - 8))
                 for row in range(self.height // 8)
                 for column in range(self.width // 8)]
 
@@ -334,7 +336,7 @@ def region_beats(luma, cb, cr):
 
 def command_beats(scene, command, traces=None):
     """(data, last) of every beat of a command, in output order."""
-    regions = command.regions()
+    regions = command.regions(scene)
     beats = []
     for index, (x_region, y_region) in enumerate(regions):
         luma, cb, cr, trace = predict_region(scene, command, x_region, y_region)
@@ -528,6 +530,19 @@ def self_test():
     check("chroma fraction of an odd position", (data >> 160) & 0xFF,
           combine([chroma_sum(views[3].cr, 16, 0, 4, 5)]))
     check("empty command", command_beats(scene, Command(use_l0=0, use_l1=0)), [])
+
+    # regions right of and below the picture
+    command = Command(pu_x=2, pu_y=1, pu_width=2, pu_height=1, dv_x=5, dv_y=-7, use_l0=1, use_l1=1,
+                      view_l0=2, view_l1=3)
+    check("regions outside the picture", command.regions(scene),
+          [(16, 8), (24, 8), (24, 8), (16, 8), (24, 8), (24, 8)])
+    beats = command_beats(scene, command)
+    check("beats of a region right of the picture", [data for data, _ in beats[8:12]],
+          [data for data, _ in beats[4:8]])
+    check("beats of a region below the picture", [data for data, _ in beats[12:16]],
+          [data for data, _ in beats[0:4]])
+    check("last flag outside the picture", [last for _, last in beats], [False] * 23 + [True])
+    check("PU wholly outside the picture", Command(pu_x=300, pu_y=511).regions(scene), [(24, 8)])
 
     # depth block clamping and disparity rounding
     depth = np.arange(16 * 32).reshape(16, 32) % 256

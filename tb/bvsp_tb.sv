@@ -303,6 +303,19 @@ module bvsp_tb;
     end
   endtask
 
+  // A case whose samples the specification fixes must not carry the unchecked
+  // flag, or its sample comparison would be skipped without a trace.
+  task automatic require_checked_case();
+    int count;
+    count = 0;
+    for (int i = 1; i <= int'(beat_file[0]); i++) begin
+      count += int'(beat_file[i][FLAG_UNCHECKED]);
+    end
+    if (count != 0) begin
+      finish_fail($sformatf("case %s leaves %0d of %0d beats unchecked", case_name, count, int'(beat_file[0])));
+    end
+  endtask
+
   task automatic load_scene(input string name);
     for (int i = 0; i < 14; i++) begin
       scene_file[i] = '0;
@@ -1050,15 +1063,17 @@ module bvsp_tb;
     ready_varying       = 1'b1;
     command_gap_percent = 20;
     load_case("edges_a");
+    require_checked_case();
     queue_commands(0, case_commands);
     wait_drained();
     wait_cycles(10);
     expect_register(STATUS, STATUS_ALL, STATUS_TABLE_LOADED | STATUS_EMPTY_COMMAND, "status after an empty command");
     register_write(STATUS, STATUS_EMPTY_COMMAND);
 
-    // Below the bottom edge the samples are unspecified, but every beat comes
+    // Regions below the bottom edge give the samples of the last region row,
     // and the memory model rejects any fill of a tile outside the picture.
     load_case("overrun");
+    require_checked_case();
     queue_commands(0, case_commands);
     wait_drained();
 

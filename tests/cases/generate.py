@@ -45,13 +45,7 @@ def write_case(name, description, scene, commands, unchecked=()):
     statistics = collections.Counter()
     for index, command in enumerate(commands):
         traces = []
-        if index in unchecked and command.y + command.height > scene.height:
-            # no model values below the picture, only the count and last flag
-            count = 4 * len(command.regions())
-            results = [(0, n == count - 1) for n in range(count)]
-        else:
-            results = model.command_beats(scene, command, traces)
-        for data, last in results:
+        for data, last in model.command_beats(scene, command, traces):
             flags = (FLAG_LAST if last else 0) | (FLAG_UNCHECKED if index in unchecked else 0)
             beats.append((flags << 196) | data)
         for trace in traces:
@@ -313,7 +307,8 @@ def edge_commands_b(scene):
 
 def overrun_commands(scene):
     """PUs that reach below the bottom edge, one of them wholly below it and one
-    at the largest pu_y. The unit still fetches only tiles of the picture."""
+    at the largest pu_y. Their regions below the picture take its last region
+    row, so the unit fetches only tiles of the picture."""
     bottom = scene.height - 8
     return [
         pu(0, bottom, 8, 16, dv_x=3, dv_y=-6, depth_view=0, **bi(0, 1)),
@@ -459,12 +454,11 @@ def main():
     commands = edge_commands_a(scene_a)
     commands += [pu(scene_a.width - 8, 8, 16, 8, dv_x=4, dv_y=0, **bi(0, 1)),
                  Command(pu_x=300, pu_y=1, pu_width=0, pu_height=0, **bi(1, 2))]
-    write_case("edges_a", "picture edges and extreme fields, scene a, the last two outside the picture",
-               scene_a, commands, unchecked=(len(commands) - 2, len(commands) - 1))
+    write_case("edges_a", "picture edges and extreme fields, scene a, the last two right of the picture",
+               scene_a, commands)
     write_case("edges_b", "picture edges and extreme fields, scene b", scene_b, edge_commands_b(scene_b))
     commands = overrun_commands(scene_a)
-    write_case("overrun", "commands that reach below the picture, with unspecified samples", scene_a, commands,
-               unchecked=range(len(commands)))
+    write_case("overrun", "commands that reach below the picture", scene_a, commands)
 
     # registers
     write_case("registers_unloaded", "a command before the table is loaded", scene_a,
