@@ -1079,6 +1079,7 @@ module bvsp_tb;
 
     switch_scene("scene_b");
     load_case("edges_b");
+    require_checked_case();
     queue_commands(0, case_commands);
     wait_drained();
     expect_register(STATUS, STATUS_ALL, STATUS_TABLE_LOADED, "status after the edges of scene b");

@@ -289,6 +289,8 @@ def edge_commands_a(scene):
 
 
 def edge_commands_b(scene):
+    """The same edges on a picture of another size, whose last region column
+    and row give other clamp values, and two PUs that run past its corner."""
     commands = []
     for index, dv_y in enumerate((-4, -20, 4, 20)):
         commands.append(pu(16 * index, 0, 16, 8, dv_x=3 - 2 * index, dv_y=dv_y, depth_view=index,
@@ -301,6 +303,8 @@ def edge_commands_b(scene):
         pu(scene.width - 64, 0, 64, 16, dv_x=-300, dv_y=-20, depth_view=1, **bi(2, 3)),
         pu(0, 0, 64, 16, dv_x=300, dv_y=20, depth_view=0, **bi(1, 0)),
         pu(96, 0, 8, 8, dv_x=32767, dv_y=-32768, depth_view=3, **uni(1, 2)),
+        pu(scene.width - 16, 8, 32, 16, dv_x=-7, dv_y=6, depth_view=2, **bi(1, 0)),
+        Command(pu_x=511, pu_y=511, pu_width=1, pu_height=1, dv_x=10, dv_y=-10, depth_view=1, **uni(0, 3)),
     ]
     return commands
 
