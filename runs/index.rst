@@ -74,3 +74,6 @@ those survivors. b003_surviving_mutants.rst gives the sharper tests for the thre
 mutants that still survive, none of which they kill. b004_gate_level_bench.rst
 gives the bench whose two gate-level faults are mended, with the first mutant
 check on it (93.3%, 95.0%, the same three survivors).
+b005_region_clamp.rst gives the rule for regions right of and below the
+picture, now in the specifications and the model, whose checked samples catch
+survivor 20 (96.7%, 95.0%, survivors 9 and 108).
