@@ -33,8 +33,8 @@ checked, and ``edges_b`` gained two PUs past the corner of scene b
 (16 and 7). The edges run now fails a case that carries any unchecked beat.
 
 Each new check was seen to fail on a private copy of the repository, with
-the bench and cases of commit 2912610 for the first, second and fourth item
-below and those of commit 365e63e for the third:
+the bench and cases of commit e7b0a73 for the first, second and fourth item
+below and those of commit caa7021 for the third:
 
 - Mutant 20 applied by hand (``? height_last :`` made
   ``? (height_last | 9'h080) :`` in the ``region_y`` clamp, the tool's "$mux,
@@ -60,7 +60,7 @@ below and those of commit 365e63e for the third:
 =========
 
 ``signoff run signoff/bvsp.toml --only lock,design,bench,coverage -j 3`` and
-``--only mutants -j 3`` on commit 365e63e:
+``--only mutants -j 3`` on commit caa7021:
 
 .. code-block:: text
 
@@ -83,7 +83,7 @@ Table 1 compares the figures with those of run b004.
 .. table:: Table 1  Before and after
 
    ==============================  ======================  ======================
-   figure                          b004 (commit 008fa45)   b005 (commit 365e63e)
+   figure                          b004 (commit 008fa45)   b005 (commit caa7021)
    ==============================  ======================  ======================
    bench items                     14 of 14                14 of 14
    beats of the edges run          780                     828

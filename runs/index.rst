@@ -21,6 +21,7 @@ the stage reached does not produce.
    r006   2026-12-24  07d1ece   sign-off    +26.4     0         -4.3    0         0       25,391
    r007   2026-12-25  afbd2d0   sign-off    +12.0     0         +0.4    0         0       25,626
    r008   2026-12-25  866920f   sign-off    +12.0     0         +0.4    0         0       25,626
+   r009   2026-12-25  7e874ad   sign-off    +12.0     0         +0.4    0         0       25,626
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -63,8 +64,12 @@ record is r007_second_signoff.rst.
 Run r008 restarts r007's build at the routed-database swaps, whose script
 commit 866920f mends, and runs the rest of ``make signoff``: SIGNOFF PASS in
 all three modes. Its figures and area are r007's but for data slew (worst
-315.7 ps at SS). Its record is r008_slew_swaps.rst, and runs/signoff.csv
-holds its figures.
+315.7 ps at SS). Its record is r008_slew_swaps.rst.
+
+Run r009 is the third ``make signoff`` from a clean checkout and the first to
+end in SIGNOFF PASS, in all three modes with every own check passing. Every
+figure and the final netlist and DEF equal r008's. Its record is
+r009_clean_signoff_pass.rst, and runs/signoff.csv holds its figures.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
