@@ -205,19 +205,22 @@ Each Liberty view is written in a session with one corner from a copy of the
 functional SDC without the driving cell on ``clk``, because the timing model
 would otherwise count that cell into every arc. The SoC times the block with
 these views and should also run a flat check with the netlist and SPEF across
-the boundary to the neighbours.
+the boundary to the neighbours. Hold inside the block closes at FF with
++0.4 ps of slack beyond the 10 ps hold uncertainty, on a path into a luma
+macro's write data. Flat timing can read hold inside a block a few ps worse
+than the block alone, so the flat check should cover these paths too.
 
 10 Flow results
 ===============
 
 The figures of the routed block that the SoC needs (outline, pin positions,
 insertion delay and skew per mode, worst IR drop per rail) are entered here
-from the flow runs. Table 5 gives those of run r007 (commit afbd2d0), the
-block's second ``make signoff`` from a clean checkout; its sign-off verdict
-and open item are in the README. The pin positions are those of the LEF view
+from the flow runs. Table 5 gives those of run r009 (commit 7e874ad), the
+block's ``make signoff`` from a clean checkout that ended in SIGNOFF PASS; its
+open item is in the README. The pin positions are those of the LEF view
 that the run wrote; they follow the edges of Table 17 of the specification.
 
-.. table:: Table 5  Figures of the routed block, run r007
+.. table:: Table 5  Figures of the routed block, run r009
 
    ===========================  ==============================================================
    figure                       value
