@@ -22,6 +22,7 @@ the stage reached does not produce.
    r007   2026-12-25  afbd2d0   sign-off    +12.0     0         +0.4    0         0       25,626
    r008   2026-12-25  866920f   sign-off    +12.0     0         +0.4    0         0       25,626
    r009   2026-12-25  7e874ad   sign-off    +12.0     0         +0.4    0         0       25,626
+   r010   2026-12-25  9acf465   sign-off    +12.0     0         +0.4    0         0       25,626
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -70,6 +71,10 @@ Run r009 is the third ``make signoff`` from a clean checkout and the first to
 end in SIGNOFF PASS, in all three modes with every own check passing. Every
 figure and the final netlist and DEF equal r008's. Its record is
 r009_clean_signoff_pass.rst, and runs/signoff.csv holds its figures.
+
+Run r010 signs off commit 9acf465, with the mended swaps stage and the bench
+of run b005, on r009's routed database: SIGNOFF PASS, the record of figures
+equal to r009's. Its record is r010_signoff_at_9acf465.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need

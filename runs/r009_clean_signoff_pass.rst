@@ -114,5 +114,5 @@ Not checked in this run: the commits after 7e874ad. Commit 319ff91 changes
 the swaps stage's timing refresh and two parse guards; on r008's routed
 database, which is r009's, the changed stage makes the same eight swaps.
 Commits e7b0a73 to 9142a08 change the specification, the model, the cases and
-the bench (run b005). Both are covered by the sign-off run on r009's database
-at the later commit that the run index names.
+the bench (run b005). Run r010 signs off the later commit 9acf465 on r009's
+database.
