@@ -28,7 +28,17 @@ set core       [ord::get_core_area]
 set core_left  [lindex $core 0]
 set core_low   [lindex $core 1]
 set core_high  [lindex $core 3]
-set row_height 42.0
+
+# The macro rows are as tall as the macros.
+set row_height 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set row_height [expr {max($row_height, [ord::dbu_to_microns [[$inst getMaster] getHeight]])}]
+    }
+}
+if {$row_height == 0.0} {
+    error "pdn: no macro found for the macro rows"
+}
 
 # The SoC's bump columns stand 25 um apart from x = 12.5 um of the die, VDD
 # first, so the west edge gets VDD and the east edge VSS. Three M9 straps of

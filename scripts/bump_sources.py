@@ -7,17 +7,22 @@
 Usage: bump_sources.py [--write signoff/bvsp.toml]
 
 Without --write the block is printed. With it, the lines between the two
-marker comments of the file are replaced.
+marker comments of the file are replaced. The outline is the frozen one of
+flow/config.mk.
 """
 
+import re
 import sys
+from pathlib import Path
+
+CONFIG = Path(__file__).resolve().parent.parent / "flow" / "config.mk"
 
 # Assumed bump map (integration notes, section 8), die coordinates in um.
 PAD_UM = 16.0
 COLUMN_FIRST_UM = 12.5
 COLUMN_PITCH_UM = 25.0
-COLUMNS = 12
-ROWS_UM = (25.0, 75.0, 125.0)
+ROW_FIRST_UM = 25.0
+ROW_PITCH_UM = 50.0
 STRAP_WIDTH_UM = 2.0
 STRAP_SHIFTS_UM = (-5.0, 0.0, 5.0)
 STEP_UM = 1.6
@@ -37,13 +42,42 @@ def points(x_centre, y_centre):
             yield x, y
 
 
+def outline():
+    settings = {}
+    for line in CONFIG.read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\?=\s*(\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    try:
+        margin = float(settings["DIE_MARGIN_UM"])
+        width = float(settings["CORE_WIDTH_UM"])
+        height = float(settings["CORE_HEIGHT_UM"])
+    except (KeyError, ValueError) as error:
+        sys.exit(f"bump_sources: no usable outline in {CONFIG}: {error}")
+    return margin + width, margin + height
+
+
+def centres(first, pitch, limit):
+    # Only pads that lie wholly over the core, where the straps run, feed it.
+    values = []
+    centre = first
+    while centre + PAD_UM / 2 <= limit:
+        values.append(centre)
+        centre += pitch
+    return values
+
+
 def block():
+    core_right, core_top = outline()
+    columns = centres(COLUMN_FIRST_UM, COLUMN_PITCH_UM, core_right)
+    rows = centres(ROW_FIRST_UM, ROW_PITCH_UM, core_top)
+    if len(columns) < 2 or not rows:
+        sys.exit(f"bump_sources: the core up to {core_right} x {core_top} um holds no pad of each rail")
     lines = [BEGIN]
     for net, parity in (("VDD", 0), ("VSS", 1)):
         entries = []
-        for column in range(parity, COLUMNS, 2):
-            x_centre = COLUMN_FIRST_UM + column * COLUMN_PITCH_UM
-            for y_centre in ROWS_UM:
+        for x_centre in columns[parity::2]:
+            for y_centre in rows:
                 entries += [f'["M9", {x:.3f}, {y:.3f}]' for x, y in points(x_centre, y_centre)]
         lines.append(f"sources.{net} = [")
         for start in range(0, len(entries), 5):
