@@ -195,7 +195,7 @@ $(CTS_DB): $(CTS_DIR)/repair.md5
 # ------------------------------------------------------------------------------
 
 $(ROUTE_DIR)/inputs.md5: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/global_route.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS HOLD_MARGIN_PS)
+	$(call stamp,$(CTS_DB) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/global_route.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS HOLD_MARGIN_PS GR_HOLD_MARGIN_PS)
 
 # One session a corner and mode, each on its own global routes: slew, setup
 # and hold at the slow corner and hold at the fast one in func, then hold at
@@ -207,10 +207,10 @@ $(GLOBAL_ROUTE_DB): $(ROUTE_DIR)/inputs.md5
 	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GR_IN=$(CTS_DB) GR_OUT=$(ROUTE_DIR)/global_route_slow.odb \
 	    openroad -exit flow/global_route.tcl)
 	$(call run,global_route_fast,env CORNERS=fast GR_NAME=fast REPAIR_STEPS=hold \
-	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GR_IN=$(ROUTE_DIR)/global_route_slow.odb GR_OUT=$(ROUTE_DIR)/global_route_fast.odb \
+	    HOLD_MARGIN_PS=$(GR_HOLD_MARGIN_PS) GR_IN=$(ROUTE_DIR)/global_route_slow.odb GR_OUT=$(ROUTE_DIR)/global_route_fast.odb \
 	    openroad -exit flow/global_route.tcl)
 	$(call run,global_route_fast_shift,env CORNERS=fast GR_NAME=fast_shift SDC_FILE=constraints/shift.sdc REPAIR_STEPS=hold \
-	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GR_IN=$(ROUTE_DIR)/global_route_fast.odb \
+	    HOLD_MARGIN_PS=$(GR_HOLD_MARGIN_PS) GR_IN=$(ROUTE_DIR)/global_route_fast.odb \
 	    GR_OUT=$(ROUTE_DIR)/global_route_fast_shift.odb openroad -exit flow/global_route.tcl)
 	$(call run,global_route_slow_shift,env CORNERS=slow GR_NAME=slow_shift SDC_FILE=constraints/shift.sdc \
 	    REPAIR_STEPS="hold setup" HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GR_IN=$(ROUTE_DIR)/global_route_fast_shift.odb \
@@ -234,13 +234,16 @@ $(ROUTED_SPEF): $(ROUTE_DIR)/extract.md5
 	    EXTRACT_REPORT=$(ROUTE_DIR)/routed_timing.rpt openroad -exit flow/extract.tcl)
 
 $(ROUTE_DIR)/eco.md5: $(ROUTED_DB) $(ROUTED_SPEF) FORCE
-	$(call stamp,$(ROUTED_DB) $(ROUTED_SPEF) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/eco.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS)
+	$(call stamp,$(ROUTED_DB) $(ROUTED_SPEF) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/eco.tcl flow/eco_hold.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS ECO_HOLD_MARGIN_PS ROUTE_CORES)
 
 # Two rounds of threshold-voltage swaps (flow/eco.tcl): the fast corner lists
 # the cells on its hold misses in each mode, the slow corner slows them where
-# setup allows and repairs its own misses; a last session times the result
-# at the fast corner. No cell moves and no wire changes.
-ECO_ENV := env ROUTED_SPEF=$(ROUTED_SPEF)
+# setup allows and repairs its own misses; a session times the result at the
+# fast corner. No cell moves and no wire changes. Then each endpoint still
+# under the hold margin at FF in either mode gets a buffer (flow/eco_hold.tcl),
+# routed at the router's thread count, and the result is extracted and timed
+# at FF in both modes and at SS.
+ECO_ENV := env ROUTED_SPEF=$(ROUTED_SPEF) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 
 $(ECO_DB): $(ROUTE_DIR)/eco.md5
 	$(call run,eco_collect_1,$(ECO_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast_1 ECO_IN=$(ROUTED_DB) \
@@ -253,9 +256,23 @@ $(ECO_DB): $(ROUTE_DIR)/eco.md5
 	$(call run,eco_collect_2,$(ECO_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast_2 ECO_IN=$(ROUTE_DIR)/eco_1.odb \
 	    ECO_LIST=$(ROUTE_DIR)/eco_hold_2.txt openroad -exit flow/eco.tcl)
 	$(call run,eco_apply_2,$(ECO_ENV) CORNERS=slow ECO_STEP=apply ECO_NAME=slow_2 ECO_IN=$(ROUTE_DIR)/eco_1.odb \
-	    ECO_OUT=$@ ECO_LIST=$(ROUTE_DIR)/eco_hold_2.txt openroad -exit flow/eco.tcl)
-	$(call run,eco_report,$(ECO_ENV) CORNERS=fast ECO_STEP=report ECO_NAME=fast_final ECO_IN=$@ \
+	    ECO_OUT=$(ROUTE_DIR)/eco_swaps.odb ECO_LIST=$(ROUTE_DIR)/eco_hold_2.txt openroad -exit flow/eco.tcl)
+	$(call run,eco_report,$(ECO_ENV) CORNERS=fast ECO_STEP=report ECO_NAME=fast_final ECO_IN=$(ROUTE_DIR)/eco_swaps.odb \
 	    openroad -exit flow/eco.tcl)
+	$(call run,eco_hold_collect,$(ECO_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast ECO_IN=$(ROUTE_DIR)/eco_swaps.odb \
+	    ECO_LIST=$(ROUTE_DIR)/eco_hold_ends.txt openroad -exit flow/eco_hold.tcl)
+	$(call run,eco_hold_collect_shift,$(ECO_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=collect \
+	    ECO_NAME=fast_shift ECO_IN=$(ROUTE_DIR)/eco_swaps.odb ECO_LIST=$(ROUTE_DIR)/eco_hold_ends_shift.txt \
+	    openroad -exit flow/eco_hold.tcl)
+	$(call run,eco_hold_insert,$(ECO_ENV) NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_STEP=insert ECO_NAME=slow \
+	    ECO_IN=$(ROUTE_DIR)/eco_swaps.odb ECO_OUT=$@ \
+	    ECO_LIST="$(ROUTE_DIR)/eco_hold_ends.txt $(ROUTE_DIR)/eco_hold_ends_shift.txt" openroad -exit flow/eco_hold.tcl)
+	$(call run,eco_hold_report_fast,$(ECO_ENV) CORNERS=fast ECO_STEP=report ECO_NAME=fast_final ECO_IN=$@ \
+	    openroad -exit flow/eco_hold.tcl)
+	$(call run,eco_hold_report_fast_shift,$(ECO_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=report \
+	    ECO_NAME=fast_shift_final ECO_IN=$@ openroad -exit flow/eco_hold.tcl)
+	$(call run,eco_hold_report_slow,$(ECO_ENV) CORNERS=slow ECO_STEP=report ECO_NAME=slow_final ECO_IN=$@ \
+	    openroad -exit flow/eco_hold.tcl)
 
 # ------------------------------------------------------------------------------
 # Fill, final database and GDS
@@ -375,7 +392,7 @@ SIGNOFF_CORES ?= 8
 # run that is to stand; SIGNOFF_RECORD= leaves the file as it is.
 SIGNOFF_RECORD ?= --record
 
-.PHONY: signoff signoff-run scan-shift clock-check floorplan-final
+.PHONY: signoff signoff-run scan-shift clock-check floorplan-final hold-margin
 
 signoff-run: $(FINAL_GDS)
 	signoff run signoff/bvsp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
@@ -390,14 +407,21 @@ clock-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bvsp_$(corner).lib)
 floorplan-final: $(FINAL_DB)
 	openroad -python -exit scripts/check_floorplan.py $(FINAL_DB)
 
+# Reads the hold slack at FF of the sign-off run, so it runs after it.
+hold-margin:
+	python3 scripts/check_hold_margin.py build/signoff/bvsp/report.json
+
 # The checks run side by side (sign-off with SIGNOFF_CORES threads, the
 # clock check with four), and every one runs even after another has failed;
 # the target fails at the end if any did.
 SIGNOFF_CHECKS := signoff-run scan-shift four-state clock-check floorplan-final
 
 signoff: $(FINAL_GDS) $(FINAL_DIR)/routed.png $(VIEW_FILES)
-	@if $(MAKE) --no-print-directory -k -j 5 $(SIGNOFF_CHECKS); then echo "checks passed: $(SIGNOFF_CHECKS)"; \
-	else echo "failed: one or more of $(SIGNOFF_CHECKS), see the lines above"; exit 1; fi
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 5 $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory hold-margin || status=1; \
+	if [ $$status = 0 ]; then echo "checks passed: $(SIGNOFF_CHECKS) hold-margin"; \
+	else echo "failed: one or more of $(SIGNOFF_CHECKS) hold-margin, see the lines above"; exit 1; fi
 
 clean:
 	rm -rf $(DESIGN_DIR)

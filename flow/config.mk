@@ -53,10 +53,22 @@ export CLOCK_LAYERS     ?= M4-M7
 
 export REPAIR_CORNERS          ?= slow fast
 export CTS_CLUSTER_SIZE        ?= 16
+export CTS_CLUSTER_DIAMETER_UM ?= 40
 
 # Hold margin of the repair at each corner after the tree and at global
 # routing, for the coupling and extraction that the estimates lack: with 5 ps
 # at global routing, run r006 read +5.2 ps of hold at FF there and -4.3 ps at
 # sign-off.
 export HOLD_MARGIN_PS          ?= 10
-export CTS_CLUSTER_DIAMETER_UM ?= 40
+
+# The fast-corner sessions at global routing keep more: on run r009's
+# database the 50 endpoints under 8 ps of hold at FF after routing had read
+# 8.7 to 17.0 ps on the global-routing estimates, 5.8 ps more on average, so
+# a margin of 10 left +0.4 ps at sign-off. Endpoints that still end under the
+# hold margin of the routed database get buffers there (flow/eco_hold.tcl).
+export GR_HOLD_MARGIN_PS       ?= 14
+
+# Hold kept at FF by the swaps and buffers on the routed database, beyond
+# the 10 ps uncertainty: the SoC's flat timing reads hold inside a block 4 to
+# 6 ps worse than the block alone, and the block must keep 6 ps for it.
+export ECO_HOLD_MARGIN_PS      ?= 8

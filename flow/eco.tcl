@@ -37,9 +37,9 @@ set name    $::env(ECO_NAME)
 set report  $out_dir/eco_$name.rpt
 
 # Margins in ps: a swap keeps this much setup slack at the slow corner, and
-# hold is repaired up to the hold margin.
+# hold is repaired up to the hold margin of flow/config.mk.
 set setup_guard 5.0
-set hold_margin 2.0
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set path_limit  5000
 
 # ------------------------------------------------------------------------------
