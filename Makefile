@@ -299,7 +299,7 @@ VIEW_MODES       := func mbist shift
 VIEW_FILES       := $(VIEWS_DIR)/bvsp.v $(VIEWS_DIR)/bvsp.gds \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bvsp_$(corner).lib) \
                     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/bvsp_$(mode).sdc) \
-                    $(VIEWS_DIR)/bvsp_scan_chains.txt
+                    $(VIEWS_DIR)/bvsp_scan_chains.txt $(VIEWS_DIR)/bvsp_mbist_map.txt
 
 $(VIEWS_DIR)/bvsp.v: $(FINAL_DB) flow/views.tcl $(OPENROAD_COMMON)
 	@mkdir -p $(@D)
@@ -318,6 +318,10 @@ $(VIEWS_DIR)/bvsp_%.sdc: $(VIEWS_DIR)/bvsp_slow.lib constraints/%.sdc constraint
 $(VIEWS_DIR)/bvsp_scan_chains.txt: $(FINAL_DB) scripts/scan_shift/chain_map.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_shift/chain_map.py $(CTS_DIR)/scan_chains.txt $@
+
+$(VIEWS_DIR)/bvsp_mbist_map.txt: $(FINAL_DB) scripts/mbist_map.py rtl/bvsp.sv rtl/bvsp_mbist.sv rtl/bvsp_registers.sv runs/signoff.csv
+	@mkdir -p $(@D)
+	$(call run,mbist_map,openroad -python -exit scripts/mbist_map.py $(FINAL_DB) $@)
 
 $(VIEWS_DIR)/bvsp.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
