@@ -327,6 +327,12 @@ $(VIEWS_DIR)/bvsp.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(FINAL_DIR)/floorplan.png: $(FINAL_DB) flow/floorplan_image.py
+	$(call run,floorplan_image,openroad -python -exit flow/floorplan_image.py $(FINAL_DB) $@)
+
+.PHONY: floorplan-image
+floorplan-image: $(FINAL_DIR)/floorplan.png
+
 # ------------------------------------------------------------------------------
 # Stage targets
 # ------------------------------------------------------------------------------
@@ -399,7 +405,7 @@ floorplan-final: $(FINAL_DB)
 # the target fails at the end if any did.
 SIGNOFF_CHECKS := signoff-run scan-shift four-state clock-check floorplan-final
 
-signoff: $(FINAL_GDS) $(FINAL_DIR)/routed.png $(VIEW_FILES)
+signoff: $(FINAL_GDS) $(FINAL_DIR)/routed.png $(FINAL_DIR)/floorplan.png $(VIEW_FILES)
 	@if $(MAKE) --no-print-directory -k -j 5 $(SIGNOFF_CHECKS); then echo "checks passed: $(SIGNOFF_CHECKS)"; \
 	else echo "failed: one or more of $(SIGNOFF_CHECKS), see the lines above"; exit 1; fi
 
