@@ -330,7 +330,12 @@ $(VIEWS_DIR)/bvsp.gds: $(FINAL_GDS)
 $(FINAL_DIR)/floorplan.png: $(FINAL_DB) flow/floorplan_image.py
 	$(call run,floorplan_image,openroad -python -exit flow/floorplan_image.py $(FINAL_DB) $@)
 
-.PHONY: floorplan-image
+# The abstract against the routed DEF, and each corner's model against flat
+# timing of the netlist and its parasitics, one sta session a corner.
+.PHONY: check-views floorplan-image
+check-views: $(VIEW_FILES)
+	python3 scripts/check_views.py $(VIEWS_DIR) $(FINAL_DIR)/bvsp.def --out $(BUILD_DIR)/check_views --jobs 3
+
 floorplan-image: $(FINAL_DIR)/floorplan.png
 
 # ------------------------------------------------------------------------------
@@ -401,9 +406,9 @@ floorplan-final: $(FINAL_DB)
 	openroad -python -exit scripts/check_floorplan.py $(FINAL_DB)
 
 # The checks run side by side (sign-off with SIGNOFF_CORES threads, the
-# clock check with four), and every one runs even after another has failed;
-# the target fails at the end if any did.
-SIGNOFF_CHECKS := signoff-run scan-shift four-state clock-check floorplan-final
+# clock check with four, the view check with three), and every one runs even
+# after another has failed; the target fails at the end if any did.
+SIGNOFF_CHECKS := signoff-run scan-shift four-state clock-check floorplan-final check-views
 
 signoff: $(FINAL_GDS) $(FINAL_DIR)/routed.png $(FINAL_DIR)/floorplan.png $(VIEW_FILES)
 	@if $(MAKE) --no-print-directory -k -j 5 $(SIGNOFF_CHECKS); then echo "checks passed: $(SIGNOFF_CHECKS)"; \
