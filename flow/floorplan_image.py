@@ -12,12 +12,12 @@ import klayout.lay as klay
 from openroad import Design, Tech
 
 database_path, png_path = sys.argv[-2:]
-WIDTH_PX = 900
-TEXT_UM = 4.0
+WIDTH_PX      = 900
+TEXT_UM       = 4.0
 SMALL_TEXT_UM = 3.2
-TICK_UM = 3.0
-MARGIN_UM = 12.0
-LEGEND_UM = 14.0
+TICK_UM       = 3.0
+MARGIN_UM     = 3.0
+LEGEND_UM     = 14.0
 
 COLOURS = {
     "die":        (0xfafafa, 0x202020),
@@ -49,7 +49,6 @@ PIN_GROUPS = [
 ]
 GROUP_LABELS = {"commands": "cmd_*", "AXI4": "m_axi_*", "prediction": "pred_*", "register": "reg_*",
                 "test": "mbist_*, scan_*, test_mode", "reset": "rst_n", "clock": "clk"}
-ROLE_NAMES = {"depth": "depth", "table": "table", "luma": "luma", "chroma": "chroma"}
 
 # ------------------------------------------------------------------------------
 # Database
@@ -105,7 +104,9 @@ for inst in block.getInsts():
     if not inst.getMaster().isBlock():
         continue
     match = re.match(r"^u_(depth|table|luma|chroma)_collar(?:_(\d+))?\.", inst.getName())
-    role, bank = (match.group(1), match.group(2)) if match else ("table", None)
+    if not match:
+        sys.exit(f"floorplan_image: macro {inst.getName()} sits in no collar")
+    role, bank = match.group(1), match.group(2)
     outline = inst.getBBox()
 
     # The side on which the macro's signal pins lie faces its channel
@@ -138,7 +139,7 @@ for name, role, bank, outline, pin_side in macros:
                                                       outline.xMax(), outline.yMax()))
     centre_x = (outline.xMin() + outline.xMax()) // 2
     centre_y = (outline.yMin() + outline.yMax()) // 2
-    label(ROLE_NAMES[role], centre_x, centre_y + microns(TEXT_UM * 0.8), "light text")
+    label(role, centre_x, centre_y + microns(TEXT_UM * 0.8), "light text")
     if bank is not None:
         label(bank, centre_x, centre_y - microns(TEXT_UM * 0.8), "light text")
 
@@ -249,7 +250,7 @@ while not properties.at_end():
     view.set_layer_properties(properties, current)
     properties.next()
 
-world = top.dbbox().enlarged(MARGIN_UM / 4)
+world = top.dbbox().enlarged(MARGIN_UM)
 height_px = int(round(WIDTH_PX * world.height() / world.width()))
 view.zoom_box(world)
 view.save_image(png_path, WIDTH_PX, height_px)
