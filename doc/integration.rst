@@ -101,19 +101,101 @@ Software loads the disparity table and the picture registers before the first
 command and writes CONTROL.INVALIDATE before the first command of each new
 picture.
 
-6 Memory-test pins
-==================
+6 Memory test
+=============
 
-The SoC test controller starts the memory test with ``mbist_start``, a pulse or
-a level synchronous to ``clk`` within the 500 ps budget, and reads
-``mbist_done`` and ``mbist_fail``, which are driven from flops and held until
-the next start or reset. The same test can be started and read back through
-the register port. The test finishes within 20,000 cycles of the start with the
-unit idle, and a start during traffic first lets the accepted commands finish.
-The test leaves the disparity table marked as not loaded, so the SoC holds
-commands back from the start of a test until software has loaded the table
-again.
-The macro order of the fail registers is given in the specification, table 9.
+The memory test runs March C- on all 17 macros in parallel at 1.0 GHz, with
+a solid and then a checkerboard data background. The SoC test controller
+starts it and reads the result on three pins of the south edge, which are
+synchronous to ``clk`` and carry the 500 ps budget of the test pins. Table 2
+gives them.
+
+.. table:: Table 2  Memory-test pins
+
+   =================  ===  ================================================================
+   pin                dir  function
+   =================  ===  ================================================================
+   ``mbist_start``    in   start, taken on its rising level at a rising edge of ``clk``
+   ``mbist_done``     out  1 from the end of a test until the next start or reset
+   ``mbist_fail``     out  1 with ``mbist_done`` when any macro failed
+   =================  ===  ================================================================
+
+The test controller holds ``test_mode`` and ``scan_enable`` at 0, runs ``clk`` at
+1.0 GHz and releases a reset of at least the minimum length. It then raises
+``mbist_start`` for one rising edge or more. A level that stays high starts one
+test only, and a start while a test runs is ignored. The start is latched,
+``cmd_ready`` falls within two more edges, the accepted commands finish, and
+the test runs. ``mbist_done`` rises fewer than 20,000 cycles after the start
+when the unit is idle, and later by the time the accepted commands take when
+it is not. ``mbist_fail`` is valid while ``mbist_done`` is 1, and both hold
+until the next start or reset, which clears them. The test leaves the macro
+contents unspecified and the disparity table marked as not loaded, so the SoC
+holds commands back from the start of a test until software has loaded the
+table again.
+
+Software can run the same test through the register port. Table 3 gives the
+registers that serve it (interface specification, section 6). A write of
+MBIST_START starts the test from the edge after the write is performed. Reads
+are served while the test runs, but any write that arrives then stays pending
+and unacknowledged until ``mbist_done`` has risen, and a waiting MBIST_START
+then starts a second test.
+
+.. table:: Table 3  Memory-test registers
+
+   ========================  =====  =======  ====================================================
+   register                  bits   access   content
+   ========================  =====  =======  ====================================================
+   CONTROL (0x000)           1      W        MBIST_START, 1 starts the test
+   STATUS (0x004)            2      R        MBIST_RUNNING, test started and not done
+   STATUS (0x004)            3      R        MBIST_DONE, value of ``mbist_done``
+   STATUS (0x004)            4      R        MBIST_FAIL, value of ``mbist_fail``
+   MBIST_FAIL_MAP (0x018)    16:0   R        bit m set when macro m failed
+   MBIST_FIRST_FAIL (0x01C)  7:0    R        address of the first failing read
+   MBIST_FIRST_FAIL (0x01C)  12:8   R        macro index of the first failing read, the lowest
+                                             when several fail on one read
+   MBIST_FIRST_FAIL (0x01C)  31     R        a failing read was seen
+   ========================  =====  =======  ====================================================
+
+``mbist_fail`` is the OR of the 17 sticky fail flags at the end of the test,
+so it tells a pass from a fail, and the two registers above name the macros.
+The macro index orders MBIST_FAIL_MAP and the macro field of
+MBIST_FIRST_FAIL, as in the specification, table 9.
+
+6.1 Memory-test map
+-------------------
+
+``make views`` writes the memory-test map ``bvsp_mbist_map.txt`` beside the
+chain map for the SoC test team. ``scripts/mbist_map.py`` generates it from the
+final database, which gives each macro's outline and orientation and the pins'
+positions, from the RTL, which gives the collar of each fail flag, the March
+elements and the register fields, and from the record of figures
+(``runs/signoff.csv``), which gives the cycles from start to ``mbist_done``
+that the bench measured. Its header states the algorithm, the operation count
+(2 backgrounds x 10 operations x 256 words), the measured cycles against the
+limit of 20,000, the three pins with their edge, layer and position, and the
+start, done and fail protocol on the pins and the register port. Its body has
+one line for each macro, with the columns of table 4.
+
+.. table:: Table 4  Columns of the memory-test map
+
+   =================  =========================================================================
+   column             content
+   =================  =========================================================================
+   index              macro index, which is its MBIST_FAIL_MAP bit and its value in
+                      MBIST_FIRST_FAIL.MACRO
+   role               ``depth``, ``table``, ``luma`` or ``chroma``
+   bank               bank number within the role, ``-`` for the disparity table
+   collar             collar instance, which holds the test multiplexers, the compare and
+                      the scan bypass register
+   macro              macro instance in the netlist (collar, then ``u_sram.u_macro``)
+   x0, y0, x1, y1     macro outline in um from the lower-left corner of the die
+   orient             macro orientation in the floorplan (R0, MY, MX or R180)
+   row                ``north`` or ``south`` macro row
+   =================  =========================================================================
+
+For example, in the map of run r009 macro 9 is luma bank 4 (``u_luma_collar_4``),
+placed in the south row in orientation R180. A failure of that macro alone
+sets ``mbist_fail``, bit 9 of MBIST_FAIL_MAP and MBIST_FIRST_FAIL.MACRO = 9.
 
 7 Scan
 ======
@@ -125,9 +207,9 @@ and the shift clock is at most 100 MHz. ``test_mode`` bypasses the reset
 synchronizer, and the tester changes ``rst_n`` only between scan cycles. The
 chains are stitched by location on the placed database, and the scan scripts
 write the chain map and the memory-test map for the SoC test team from that
-database. Table 2 gives the chain lengths.
+database. Table 5 gives the chain lengths.
 
-.. table:: Table 2  Scan chains
+.. table:: Table 5  Scan chains
 
    ==========================  ====================
    item                        value
@@ -148,10 +230,10 @@ budgets its own share separately. Each macro is taken to draw 3 mW, an estimate
 because the macro models carry no power, so the 17 macros draw 51 mW.
 
 The drop is analysed with the sources on the M9 straps under the SoC's bump
-pads, so the bump map is an SoC input. Table 3 gives the map assumed until the
+pads, so the bump map is an SoC input. Table 6 gives the map assumed until the
 SoC confirms it, in die coordinates from the lower-left die corner.
 
-.. table:: Table 3  Assumed bump map
+.. table:: Table 6  Assumed bump map
 
    =======================  ==================================================
    item                     value
@@ -180,47 +262,125 @@ The sources of the drop analysis are written from this map by
 9 Hand-off views
 ================
 
-``make views`` builds the views of table 4 from the routed database into
-``build/bvsp/views/``.
+``make views`` writes the hand-off views from the final database into
+``build/bvsp/views/``. Each is generated by the flow, and none is edited by
+hand. Table 7 lists them.
 
-.. table:: Table 4  Hand-off views
+.. table:: Table 7  Hand-off views
 
-   =========  ==============================  =========================================================
-   view       file                            content
-   =========  ==============================  =========================================================
-   GDS        ``bvsp.gds``                    the routed block, macros referenced by name
-   LEF        ``bvsp.lef``                    abstract with the pins, the M9 supply straps and the
-                                              obstructions
-   Liberty    ``bvsp_CORNER.lib``             timing model of the ports, one file per corner (slow,
-                                              fast, typical)
-   netlist    ``bvsp.v``, ``bvsp_power.v``    final Verilog netlist with scan stitched, without and
-                                              with supplies and physical cells
-   SPEF       ``bvsp_CORNER.spef``            extracted parasitics, one file per corner
-   SDC        ``bvsp_MODE.sdc``               one file per mode: ``func``, ``mbist`` and ``shift``
-   scan map   ``bvsp_scan_chains.txt``        chain order and inversion of every scan flop
-   test map   doc/test.rst                    chains, modes, and the collar and fail bit of each macro
-   =========  ==============================  =========================================================
+   ================  ============================  ===============================================  ==========================================
+   view              file                          made by                                          used for
+   ================  ============================  ===============================================  ==========================================
+   GDS               ``bvsp.gds``                  KLayout stream of the final DEF, macros          merge into the SoC layout
+                                                   referenced by name
+   abstract          ``bvsp.lef``                  ``flow/views.tcl``, layout session               SoC floorplan, placement and routing
+   DEF               ``bvsp.def``                  ``flow/views.tcl``, layout session               the routed block for flat SoC checks
+   netlist           ``bvsp.v``                    ``flow/views.tcl``, layout session, without      simulation, equivalence, flat timing
+                                                   supplies and physical cells
+   netlist, supply   ``bvsp_power.v``              ``flow/views.tcl``, layout session, with         LVS
+                                                   supplies and physical cells
+   timing model      ``bvsp_slow.lib``,            ``flow/views.tcl``, one session for each         SoC timing with the block as one cell
+                     ``bvsp_typical.lib``,         corner
+                     ``bvsp_fast.lib``
+   parasitics        ``bvsp_CORNER.spef``          extraction in the same session as the            flat timing with the netlist
+                                                   corner's model
+   constraints       ``bvsp_func.sdc``,            ``flow/views.tcl``, one session for each mode,   flat timing of each mode
+                     ``bvsp_mbist.sdc``,           on the slow corner's parasitics
+                     ``bvsp_shift.sdc``
+   scan chain map    ``bvsp_scan_chains.txt``      ``scripts/scan_shift/chain_map.py``              scan patterns of the SoC test team
+   memory-test map   ``bvsp_mbist_map.txt``        ``scripts/mbist_map.py`` (section 6.1)           memory test of the SoC test team
+   ================  ============================  ===============================================  ==========================================
 
-Each Liberty view is written in a session with one corner from a copy of the
-functional SDC without the driving cell on ``clk``, because the timing model
-would otherwise count that cell into every arc. The SoC times the block with
-these views and should also run a flat check with the netlist and SPEF across
-the boundary to the neighbours. Hold inside the block closes at FF with
-+0.4 ps of slack beyond the 10 ps hold uncertainty, on a path into a luma
-macro's write data. Flat timing can read hold inside a block a few ps worse
-than the block alone, so the flat check should cover these paths too.
+``make floorplan-image`` draws the floorplan of the final database (macros by
+role, pin channels, standard-cell area and pin groups by edge) into
+``build/bvsp/final/floorplan.png`` with ``flow/floorplan_image.py``.
+
+9.1 Abstract
+------------
+
+The abstract has the die as its size and the signal pins of the routed DEF,
+with the same names, layers and positions, on M4 at the west and east edges
+and on M5 at the north and south edges. The supply pins VDD and VSS are the
+block's M9 straps (section 8), and M9 carries nothing else. M1 to M8 are
+obstructed over the whole die except for a hole at each signal pin, which is
+the pin grown by the layer's minimum spacing, so that an SoC wire can reach
+the pin from outside the die. M8 is obstructed whole because it carries the
+block's supply mesh. The abstract carries no antenna areas, so the SoC's
+antenna check of the nets into the block rests on its own layout.
+
+9.2 Timing model
+----------------
+
+Each corner's model is written by OpenSTA in a session that has loaded that
+corner alone, because with several corners loaded every model took the slow
+corner's clock-to-output. It is written from the functional constraints with
+their driving cells left out, because the model would otherwise count the
+driving cell of ``clk`` into every arc. The writer sets the port delays and
+the derating aside, and its checks carry no clock uncertainty. Table 8 gives
+the content of the model.
+
+.. table:: Table 8  Timing model
+
+   =================================  ==========================================================================
+   pins                               arcs
+   =================================  ==========================================================================
+   ``clk``                            earliest and latest clock arrival at the registers and macros
+                                      (min and max clock tree path), rise and fall, without a driving cell
+   synchronous inputs                 setup and hold against the rising edge of ``clk``, rise and fall, the
+                                      worst over every path of the input
+   synchronous outputs                clock to output against the load, the latest arrival only
+   ``rst_n``                          setup of its release at the reset synchronizer, and its path through the
+                                      AND gates to the seven handshake and status outputs
+   register port                      setup of the inputs and clock to output of ``reg_ack`` and
+                                      ``reg_rdata`` against ``clk``, which stand for the asynchronous bounds of
+                                      section 5 and are not port budgets
+   ``test_mode``, ``scan_enable``     none, since the functional constraints hold them
+   VDD, VSS                           supply pins at the corner's voltage
+   =================================  ==========================================================================
+
+The model carries no uncertainty and no derating, so the SoC applies its own.
+A derate on cell delays scales the clock tree and clock-to-output arcs but not
+the setup and hold checks, so the inputs' checks carry no on-chip variation.
+The clock-to-output arcs give the latest arrival only, and the earliest flat
+arrival at an output can be much earlier (in run r009, for example, 121 ps
+earlier at ``pred_valid`` at TT). Hold into the neighbours must therefore be
+timed flat, with the netlist, the parasitics and the mode's constraints of
+table 7. The paths inside the block need the same flat check, because flat
+timing can read hold a few ps worse than the block alone and the block's own
+hold margin at FF is small (in run r009, for example, +0.4 ps beyond the
+10 ps hold uncertainty, into a luma macro's write data).
+
+9.3 View check
+--------------
+
+``make check-views``, which ``make signoff`` runs beside the other checks,
+holds the views to the design that they stand for, with
+``scripts/check_views.py``. It compares the abstract's size, pins and supply
+pins with the routed DEF and checks that its obstructions cover M1 to M8
+except at the pins, and it compares each model's pins, directions and bus
+widths with the netlist's ports and its supply pins with the supply netlist.
+At each corner it then times the netlist with the corner's parasitics in an
+OpenSTA session of its own, from the functional constraints set up as the
+model's writer sets them, and compares every arc of table 8 with the flat
+figure. Setup, hold and clock latency must agree within 1 ps, since both
+sides are the same timer on the same parasitics. Clock-to-output and the
+arcs from ``rst_n`` must agree within 5 ps at the 10 fF port load, because
+the model's tables put the SoC's load in place of the port net's own wire. The
+check also asks that a driving cell on ``clk`` would move the clock latency by
+more than 1 ps, so that a model written with one would fail. Any missing file,
+unparsed line or port group without an arc fails the check.
 
 10 Flow results
 ===============
 
 The figures of the routed block that the SoC needs (outline, pin positions,
 insertion delay and skew per mode, worst IR drop per rail) are entered here
-from the flow runs. Table 5 gives those of run r009 (commit 7e874ad), the
+from the flow runs. Table 9 gives those of run r009 (commit 7e874ad), the
 block's ``make signoff`` from a clean checkout that ended in SIGNOFF PASS; its
 open item is in the README. The pin positions are those of the LEF view
 that the run wrote; they follow the edges of Table 17 of the specification.
 
-.. table:: Table 5  Figures of the routed block, run r009
+.. table:: Table 9  Figures of the routed block, run r009
 
    ===========================  ==============================================================
    figure                       value
@@ -232,7 +392,7 @@ that the run wrote; they follow the edges of Table 17 of the specification.
    insertion delay, skew, FF    236.9 ps, 53.0 ps in func, mbist and shift
    clock slew at TT             55.6 ps at the register clock pins
    static IR drop               VDD 0.98% (6.87 mV), VSS 1.10% (7.73 mV), with the bump map
-                                of Table 3 and 3 mW a macro (estimates)
+                                of Table 6 and 3 mW a macro (estimates)
    power at TT, workload        112.2 mW (estimate, typical-only macro model)
    ===========================  ==============================================================
 
