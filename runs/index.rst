@@ -23,6 +23,7 @@ the stage reached does not produce.
    r008   2026-12-25  866920f   sign-off    +12.0     0         +0.4    0         0       25,626
    r009   2026-12-25  7e874ad   sign-off    +12.0     0         +0.4    0         0       25,626
    r010   2026-12-25  9acf465   sign-off    +12.0     0         +0.4    0         0       25,626
+   r012   2026-12-25  9ee31d8   views       --        --        --      --        --      --
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -75,6 +76,12 @@ r009_clean_signoff_pass.rst, and runs/signoff.csv holds its figures.
 Run r010 signs off commit 9acf465, with the mended swaps stage and the bench
 of run b005, on r009's routed database: SIGNOFF PASS, the record of figures
 equal to r009's. Its record is r010_signoff_at_9acf465.rst.
+
+Run r012 writes the hand-off views of r009's database again with the mended
+abstract and timing models and the new memory-test map, draws the floorplan
+picture, and runs the view check, which passes on them with 91 items and
+fails on damaged views. It runs no flow stage, so its row has no figures. Its
+record is r012_views_and_check.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
