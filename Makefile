@@ -316,7 +316,7 @@ VIEW_MODES       := func mbist shift
 VIEW_FILES       := $(VIEWS_DIR)/bvsp.v $(VIEWS_DIR)/bvsp.gds \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bvsp_$(corner).lib) \
                     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/bvsp_$(mode).sdc) \
-                    $(VIEWS_DIR)/bvsp_scan_chains.txt
+                    $(VIEWS_DIR)/bvsp_scan_chains.txt $(VIEWS_DIR)/bvsp_mbist_map.txt
 
 $(VIEWS_DIR)/bvsp.v: $(FINAL_DB) flow/views.tcl $(OPENROAD_COMMON)
 	@mkdir -p $(@D)
@@ -336,9 +336,24 @@ $(VIEWS_DIR)/bvsp_scan_chains.txt: $(FINAL_DB) scripts/scan_shift/chain_map.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_shift/chain_map.py $(CTS_DIR)/scan_chains.txt $@
 
+$(VIEWS_DIR)/bvsp_mbist_map.txt: $(FINAL_DB) scripts/mbist_map.py rtl/bvsp.sv rtl/bvsp_mbist.sv rtl/bvsp_registers.sv runs/signoff.csv
+	@mkdir -p $(@D)
+	$(call run,mbist_map,openroad -python -exit scripts/mbist_map.py $(FINAL_DB) $@)
+
 $(VIEWS_DIR)/bvsp.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(FINAL_DIR)/floorplan.png: $(FINAL_DB) flow/floorplan_image.py
+	$(call run,floorplan_image,openroad -python -exit flow/floorplan_image.py $(FINAL_DB) $@)
+
+# The abstract against the routed DEF, and each corner's model against flat
+# timing of the netlist and its parasitics, one sta session a corner.
+.PHONY: check-views floorplan-image
+check-views: $(VIEW_FILES)
+	python3 scripts/check_views.py $(VIEWS_DIR) $(FINAL_DIR)/bvsp.def --out $(BUILD_DIR)/check_views --jobs 3
+
+floorplan-image: $(FINAL_DIR)/floorplan.png
 
 # ------------------------------------------------------------------------------
 # Stage targets
@@ -412,13 +427,13 @@ hold-margin:
 	python3 scripts/check_hold_margin.py build/signoff/bvsp/report.json
 
 # The checks run side by side (sign-off with SIGNOFF_CORES threads, the
-# clock check with four), and every one runs even after another has failed;
-# the target fails at the end if any did.
-SIGNOFF_CHECKS := signoff-run scan-shift four-state clock-check floorplan-final
+# clock check with four, the view check with three), and every one runs even
+# after another has failed; the target fails at the end if any did.
+SIGNOFF_CHECKS := signoff-run scan-shift four-state clock-check floorplan-final check-views
 
-signoff: $(FINAL_GDS) $(FINAL_DIR)/routed.png $(VIEW_FILES)
+signoff: $(FINAL_GDS) $(FINAL_DIR)/routed.png $(FINAL_DIR)/floorplan.png $(VIEW_FILES)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 5 $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k -j 6 $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory hold-margin || status=1; \
 	if [ $$status = 0 ]; then echo "checks passed: $(SIGNOFF_CHECKS) hold-margin"; \
 	else echo "failed: one or more of $(SIGNOFF_CHECKS) hold-margin, see the lines above"; exit 1; fi
