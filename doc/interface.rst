@@ -146,6 +146,13 @@ which they were accepted, never interleaved. ``pred_last`` is high on the last
 beat of the last region of a command. The sample values are those of the
 function in the specification, section 2.
 
+Beats leave at the rate of the unit's read slots (specification, sections 3.2
+and 12.2), which depends on ``LUMA_LANES``, so ``pred_valid`` can be low
+between the beats of one region. On hits and with ``pred_ready`` high, a
+region split 8x4 and predicted from one list takes 4 cycles at 16 lanes and 8
+cycles at 8 lanes, and bi-prediction and a 4x8 split each double this. Ports,
+beat format and order are the same at both sizes.
+
 4 AXI4 read master
 ==================
 

@@ -217,10 +217,12 @@ are instantiated only through the wrappers ``bvsp_sram``, ``bvsp_clock_gate`` an
    ``bvsp_reset``              reset synchronizer with its scan bypass
    ==========================  ==============================================================
 
-``LUMA_LANES`` sets the size. It is 16, and may be 8, in which case one row of
-eight samples is filtered per cycle instead of two and every throughput figure
-halves. It is chosen after the first synthesis so that the synthesized cell
-count comes nearest 50,000 (section 13).
+``LUMA_LANES`` sets the size of the interpolator and is 8 or 16, because a lane
+row is one region row of 8 samples. At 16 lanes a read slot filters two luma
+rows, and at 8 lanes one, so every throughput figure on hits halves at 8 lanes.
+There are ``LUMA_LANES / 2`` chroma lanes. The value is chosen after synthesis
+so that the synthesized cell count comes nearest 50,000 (section 13), and any
+other value stops elaboration.
 
 3.1 Fixed chain
 ---------------
@@ -228,7 +230,8 @@ count comes nearest 50,000 (section 13).
 The fixed chain runs from the edge at which the depth banks capture the first
 read address of a region to the edge at which a sub-block request is registered
 at the texture request queue. It is at most 6 cycles for every sub-block on
-hits. Table 5 gives the stages of the ordinary path.
+hits, at either value of ``LUMA_LANES``. Table 5 gives the stages of the
+ordinary path.
 
 .. table:: Table 5  Fixed chain on hits
 
@@ -292,25 +295,27 @@ probe stage clamps its window, forms the keys of the left and right tiles of
 each list used, and probes the tags. A missing tile is allocated at once as a
 pending line in the pseudo-LRU way that no queued request has pinned, and its
 fill is issued. Every line a queued request needs stays pinned until that
-request has read its last row pair. If no way of a set is free, the probe
-waits. Allocation is in queue order, so the head request can always finish,
-and fills overlap the hit work of earlier requests.
+request has read its last line. If no way of a set is free, the probe waits.
+Allocation is in queue order, so the head request can always finish, and fills
+overlap the hit work of earlier requests.
 
 The head request starts only when all its tiles, for both lists, are present
 and the output buffer holds a region credit for it. Its tiles are the same for
-every row pair, because the vertical disparity is zero and the rows lie in one
-tile row. It then reads one row pair per cycle through bank read, alignment,
-two filter stages, rounding or averaging, and the output buffer. At 16 lanes an
-8x4 region takes 4 cycles for each list and a 4x8 region 8, because a 4-wide
-window of two rows cannot be read from the eight luma banks in one cycle. A
-bi-predicted sub-block alternates list 0 and list 1 slots, so each list 0 row
-pair is averaged with its list 1 partner one cycle later. ``pred_ready`` reaches
-only the output buffer.
+every slot, because the vertical disparity is zero and the rows lie in one tile
+row. It then reads one line per cycle through bank read, alignment, two filter
+stages, rounding or averaging, and the output buffer. A line is a luma row pair
+and its chroma row at 16 lanes, and one luma row and one plane of its chroma
+row at 8 lanes. A slot reads the window of one sub-block, and the two
+sub-blocks of a 4x8 region lie side by side, so a 4x8 region takes twice the
+slots of an 8x4 region. For each list an 8x4 region takes 4 slots and a 4x8
+region 8 at 16 lanes, and 8 and 16 at 8 lanes. A bi-predicted sub-block alternates list 0 and list 1 slots of the same line, so
+each list 0 line is averaged with its list 1 partner one cycle later.
+``pred_ready`` reaches only the output buffer.
 
 The cache drives the bank addresses and a read slot from flops in cycle c. The
 aligner registers the slot at the end of cycle c, receives the bank data in
 cycle c+1 and registers the aligned samples at the end of cycle c+1. Table 7
-gives the slot. One slot carries one luma row pair and one chroma row.
+gives the slot.
 
 .. table:: Table 7  Read slot
 
@@ -334,11 +339,19 @@ gives the slot. One slot carries one luma row pair and one chroma row.
    ``rd_chroma_high``     4      ``hiC = min(W/2 - 1 - 4 * wc0, 11)``
    ``rd_chroma_frac``     3      ``{xRef[0], frac}``
    ``rd_row_pair``        2      k, for luma rows 2k and 2k+1 and chroma row k of the region
+   ``rd_row``             1      at 8 lanes, 0 for luma row 2k and Cb, 1 for luma row 2k+1 and
+                                 Cr. Always 0 at 16 lanes
    ``rd_split``           1      0 for 8x4 (8 samples a row), 1 for 4x8 (4 samples a row)
    ``rd_half``            1      for 4x8, 0 for columns 0 to 3 and 1 for columns 4 to 7
    ``rd_last``            1      last slot of the region (the list 1 slot when bi-predicted)
    ``rd_command_last``    1      the region is the last of its command
    =====================  =====  ===================================================================
+
+At 16 lanes a slot reads three words of each of its two rows, in six of the
+eight luma banks, and three words of its chroma row in three of the four
+chroma banks. At 8 lanes a slot enables only the three luma banks of its own
+row, and it reads the same three chroma words as at 16 lanes, so each chroma
+row is read twice, once for Cb and once for Cr.
 
 Aligned luma sample i (0 to 14) of a row is byte ``min(max(off + i, 0), hi)`` of
 the 24 bytes of words wx0 to wx0+2 of that row. Aligned chroma pair i (0 to 6)
@@ -346,19 +359,82 @@ is pair ``min(max(offC + i, 0), hiC)`` of the 12 pairs of words wc0 to wc0+2.
 Tiles outside the picture are never fetched, because the clamped offsets never
 select a word beyond the picture, and the bank words there may hold anything.
 The x offset of the right half of a 4x8 region is already in ``xRef``
-(``xS = xR + 4``).
+(``xS = xR + 4``). Both rows of a line share the offsets and limits, so the edge
+replication is the same at both sizes. At 8 lanes the aligner forms the window
+of the slot's row and the chroma window of its plane only. The row and the
+plane are selected in the same AND-OR level as the word rotation and the pair
+shift, from one-hot selects registered with the slot, so the bank data meets no
+further gate level on its way to the align registers.
 
-Slots of a sub-block follow its row pairs. For each k the list 0 slot comes
-first and, when bi-predicted, the list 1 slot in the very next cycle. A
+Slots of a sub-block follow its lines in order. For each line the list 0 slot
+comes first and, when bi-predicted, the list 1 slot in the very next cycle. A
 sub-block with list 1 alone gives list 1 slots only. Sub-block 0 of an 8x4
 region gives k = 0 and 1 and sub-block 1 gives k = 2 and 3, both with
 ``rd_half`` 0. Sub-block 0 of a 4x8 region gives k = 0 to 3 with ``rd_half`` 0
-and sub-block 1 gives k = 0 to 3 with ``rd_half`` 1.
+and sub-block 1 gives k = 0 to 3 with ``rd_half`` 1. At 8 lanes each k is given
+twice, first with ``rd_row`` 0 and then with ``rd_row`` 1. A bi-predicted 8x4
+sub-block 0 at 8 lanes thus gives the slots (list, k, row) (0, 0, 0),
+(1, 0, 0), (0, 0, 1), (1, 0, 1), (0, 1, 0), (1, 1, 0), (0, 1, 1) and (1, 1, 1).
+The slots of the next sub-block follow without a gap when it is ready.
 
-The output buffer holds four regions (``OUTPUT_REGIONS``). The cache starts the
-first sub-block of a region only when it holds a region credit, and takes one
-for each region. The output returns one ``out_credit`` pulse when the fourth
-beat of a region leaves on ``pred_data``.
+Fill beats are written only in cycles without a read slot, and a beat is taken
+only in a cycle whose next cycle holds no slot. A beat that finds the slots
+running waits in its one-beat buffer with ``m_axi_rready`` low, and it is
+written in the first cycle between slots, which comes at the latest when the
+head request waits for a fill. The rule is the same at both sizes. At 8 lanes
+four luma banks are idle in every slot, but the chroma banks are read in every
+slot, and one rule for both kinds of beat keeps the write port simple.
+
+3.3 Lanes and output buffer
+---------------------------
+
+Luma lane l filters sample ``l mod 8`` of row ``l / 8`` of the aligned window,
+so at 16 lanes lanes 0 to 7 take row 2k and lanes 8 to 15 row 2k+1, and at 8
+lanes all eight take the slot's row. Chroma lane j filters column ``j mod 4``
+of plane ``j / 4``. At 16 lanes lanes 0 to 3 take Cb and lanes 4 to 7 Cr of
+chroma row k. At 8 lanes the four chroma lanes take the slot's plane, which is
+Cb in the slot of row 2k and Cr in that of row 2k+1. A 4x8 slot enables only
+the luma lanes with ``l mod 8`` below 4 and the chroma lanes with ``j mod 4``
+below 2. Every lane has two pipeline stages and is clock gated by its enable.
+
+The averaging stage keeps the list 0 results of a bi-predicted line for one
+cycle and averages them with the list 1 results of the same line in the next
+cycle. A uni-predicted line is rounded alone (section 2.7). The stage then
+writes one beat a line into a register in front of the output buffer. A 4x8
+line carries luma columns 0 to 3 and chroma columns 0 and 1, which are copied
+to columns 4 to 7 and 2 and 3, so either half of a beat can be written. At 8
+lanes the line's row is copied into both luma rows of the beat and its plane
+into both chroma fields.
+
+The output buffer holds four regions of four beats (``OUTPUT_REGIONS``). Each
+beat entry is written in two halves. The left half holds luma columns 0 to 3 of
+both rows and chroma columns 0 and 1 of both planes, and the right half the
+rest. An 8x4 line writes both halves of entry k of its region, and a 4x8 line
+the half of its sub-block, so the two sub-blocks of a 4x8 region fill the two
+halves of the same four entries. The head entry is sent once both of its halves
+are present, which puts the beats of a 4x8 region into the order k = 0 to 3.
+At 8 lanes the buffer first takes the row 2k line into an assembly register of
+96 bits (luma row 2k and Cb). The row 2k+1 line then writes the entry with luma
+row 2k and Cb from the register, and luma row 2k+1 and Cr from its own beat.
+The row 2k+1 line always follows its row 2k line, with at most one list 0 slot
+between them, so the register never holds two lines.
+
+A beat moves to the ``pred_data`` register when the head entry is complete and
+that register is empty or is being taken, so reconstruction sees a beat on
+every cycle that the buffer can give one. The cache starts the first sub-block
+of a region only when it holds a region credit, and takes one for each region.
+It has four credits after reset, and the output returns one ``out_credit``
+pulse when the fourth beat of a region leaves on ``pred_data``. While
+``pred_ready`` is low, at most four regions are between the bank pins and the
+output, the slots stop at the first sub-block of the next region, the request
+queue fills and returns no ``sb_credit``, and the intake stops issuing regions.
+No sample is dropped or overwritten at either size, and the chain does not
+stall, because a region enters it only with room in the queue.
+
+The depth path, the fixed chain, the sub-block credits, both caches, the
+macros, the memory test and scan are the same at both sizes. A memory test
+started in mid-traffic waits for the accepted commands to drain through the
+slots (section 9.1), which takes up to twice as long on hits at 8 lanes.
 
 4 Memories
 ==========
@@ -877,9 +953,12 @@ at 0.1 um2 a buffer. The sign-off cell limit is 100,000.
 12.2 Throughput
 ---------------
 
-On hits, a fully bi-predicted region takes 8 cycles when split 8x4 and 16
-cycles when split 4x8 at 16 lanes, and twice that at 8 lanes. Two dependent 4K
-views (3840 x 2160, 480 x 270 = 129,600 regions a picture) at 90 frames/s need
+On hits a region takes one read slot for each line, list and sub-block
+(section 3.2), and the slots of successive regions follow back to back while
+the output buffer holds credits. A fully bi-predicted region therefore takes 8
+cycles when split 8x4 and 16 when split 4x8 at 16 lanes, and 16 and 32 at 8
+lanes. Uni-prediction halves these figures. Two dependent 4K views
+(3840 x 2160, 480 x 270 = 129,600 regions a picture) at 90 frames/s need
 2 x 129,600 x 90 = 23.33 M bi-predicted regions/s. Table 19 sets this against
 the worst split.
 
@@ -892,7 +971,8 @@ the worst split.
    8               32           31.25 M          75%          1.34
    ==============  ===========  ===============  ===========  ======
 
-The bench reports ``bipred_regions_per_us`` on hits from the workload run, with
+Split 8x4, the rates are 125 M regions/s at 16 lanes and 62.5 M at 8. The
+bench reports ``bipred_regions_per_us`` on hits from the workload run, with
 a lower limit of 23.33. It also reports the rate with misses at memory latencies
 of 100 and 200 cycles.
 
