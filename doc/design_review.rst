@@ -184,3 +184,86 @@ fixed, found the five cases of table 2.
      - The master abandons its access on ``rst_n``, and the reset is held
        until ``reg_req`` is low and the master's synchronizer has cleared.
      - ``reset`` run (reset in each phase of a register access)
+
+3 Review of the LUMA_LANES = 8 datapath
+=======================================
+
+The datapath at ``LUMA_LANES`` = 8 was specified before its RTL and reviewed
+against the requirements by a reviewer who had no part in it. The review
+worked the chain, the slot order, the beat assembly, the picture edges,
+back-pressure, fills, the memory test in mid-traffic and the throughput
+through the specification at both lane counts. Table 3 gives its findings.
+
+.. list-table:: Table 3  Findings of the review of the LUMA_LANES = 8 datapath
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - Table 5 of the specification registered the corners of the second
+       depth read at edge 2 and had the table read sub-block 0 at edge 3,
+       which leaves the split and maximum logic in front of the table pins.
+       Registering the address instead gives 7 cycles for y0 = -1.
+     - high
+     - Table 5 states what the RTL does: the first read takes rows y0 and
+       y0+7, and at the last read's edge the split and the sub-block 0
+       maximum, formed with the row y0+3 bytes of the read data, are
+       registered as the table address. The path is budgeted beside table 20.
+     - chain-length assertion in every bench run at 8 and 16 lanes, ``edges``
+       run (third reads at the top and bottom rows), SS setup in the sign-off
+       of run r009
+   * - R3-2
+     - At 8 lanes the outline frozen from the 16-lane cell area starts well
+       below 53% utilization.
+     - high
+     - Open. The outline stays as frozen, and the specification gives the
+       utilization that the 8-lane cell area has in it (section 13). A new
+       outline derived at 53% changes the floorplan and is not part of this
+       change.
+     - floorplan and utilization check of the next layout run at 8 lanes
+       (planned)
+   * - R3-3
+     - At 8 lanes 15 queued bi-predicted 4x8 requests that hit hold a fill
+       beat for about 240 cycles, while the interface said that
+       ``m_axi_rready`` falls for a cycle. The specification also gave two
+       readings of when a beat is taken.
+     - medium
+     - One rule: a beat is taken only before a cycle without a slot. The
+       interface bounds ``m_axi_rready`` low at the slots of the requests
+       ahead, 240 cycles at 8 lanes and 120 at 16.
+     - ``random`` and ``resident`` runs at both sizes (misses among hits);
+       the 240-cycle bound itself is not exercised by the bench
+   * - R3-4
+     - In a picture 64 samples wide a window at x = 56 reads words 6 to 8,
+       and word 8 lies in a tile outside the picture. The specification
+       named neither that tile's fate nor a rule for equal tile keys.
+     - medium
+     - The tiles of a list are those of the first and last samples of its
+       clamped window. A window inside one tile needs that tile alone, and
+       two different tiles are always in different sets.
+     - ``edges`` run (windows at the right picture edge), assertion that no
+       tile is in two ways
+   * - R3-5
+     - The spacing of regions in the chain was not stated, so two regions
+       could meet at the table or the queue.
+     - low
+     - The issue rule is stated: a region starts after the previous
+       region's last depth read, at least two cycles later.
+     - assertions that no region reads before the previous one finished
+       and that the table never takes two reads in a cycle
+   * - R3-6
+     - 51 mW over the 0.0438 mm2 core is 1.16 W/mm2, not 1.4.
+     - low
+     - Corrected to about 1.2 W/mm2.
+     - arithmetic only
+   * - R3-7
+     - Table 22 gave 11,700 um2 of macros, and section 10 gives 11,938.1 um2.
+     - low
+     - Both are right in their own terms. Table 22 now names its figure as
+       the macros' Liberty area (17 x 687.97 um2 = 11,696 um2), while the
+       outline uses their footprint of 16.72 um x 42 um (17 x 702.2 um2).
+     - synthesis reports at 8 and 16 lanes (section 13)

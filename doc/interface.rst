@@ -174,7 +174,11 @@ addresses of the specification, section 4.1.
 ARID 3 is never issued. The interconnect must return the beats of one ID in the
 order of their bursts, as AXI4 requires, and may interleave beats of different
 IDs. Each beat is routed by RID, and a burst ends only at its RLAST.
-``m_axi_rready`` can fall for a cycle at any beat while a cache bank is busy.
+``m_axi_rready`` can fall at any beat. It stays low while the unit reads the
+banks that the beat at the head of its two-entry read buffer must write, for
+at most the read slots of the requests queued ahead of the one that needs the
+fill, 240 cycles at 8 lanes and 120 at 16 lanes (specification, section 3.2).
+Beats of every ID wait meanwhile.
 An RRESP other than OKAY (``2'b00``) marks the fill as failed and sets
 STATUS.AXI_ERROR (section 9.7).
 
@@ -358,16 +362,17 @@ so no functional access meets it.
 ----------------------------------
 
 Fill beats are written into a bank only in cycles in which the texture path or
-the depth chain does not read it. A beat that finds its bank busy waits in a
-one-beat buffer, and ``m_axi_rready`` is low meanwhile. A request reads a line
+the depth chain does not read it. A beat that finds its banks busy waits at the
+head of the read buffer of section 4, and ``m_axi_rready`` falls once that
+buffer is full. A request reads a line
 only once its fill has ended, so no read ever returns a partly filled line. The
 only visible effect is the back-pressure on the R channel.
 
 9.6 Two lists in one set
 ------------------------
 
-The left and right tiles of a request always fall into different sets, but the
-tiles of its two lists can share a set. They then take two ways of the set, or
+The window of one list covers one tile or two adjacent tiles, which always fall
+into different sets, but the tiles of its two lists can share a set. They then take two ways of the set, or
 one line when both lists name the same tile, since a tile is never held in two
 ways. A request that needs a tile already pending waits for the same fill, so
 the AXI master never has two bursts for one line. When every way of a set is

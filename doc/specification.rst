@@ -222,7 +222,9 @@ row is one region row of 8 samples. At 16 lanes a read slot filters two luma
 rows, and at 8 lanes one, so every throughput figure on hits halves at 8 lanes.
 There are ``LUMA_LANES / 2`` chroma lanes. The value is chosen after synthesis
 so that the synthesized cell count comes nearest 50,000 (section 13), and any
-other value stops elaboration.
+other value stops elaboration. The outline of section 10 was derived from the
+cell area at 16 lanes and stays frozen, and section 13 gives the utilization
+that the chosen size has in it.
 
 3.1 Fixed chain
 ---------------
@@ -240,10 +242,13 @@ ordinary path.
    ====  ==================================================================================
    -1    region issued, depth tags hit, clamped rows and read schedule known, first read
          addresses registered at the collars
-   0     depth banks read rows y0 and y0+3 (two words each, four banks)
-   1     depth banks read rows y0+4 and y0+7, corner bytes of the first read registered
-   2     corner bytes of the second read registered
-   3     split decided, both maxima formed, table reads sub-block 0
+   0     depth banks read rows y0 and y0+7 (two words each, four banks)
+   1     depth banks read rows y0+3 and y0+4, corner bytes of rows y0 and y0+7
+         registered
+   2     split decided from the registered corners, sub-block 0 maximum formed with the
+         row y0+3 bytes of the read data and registered as the table address, row y0+4
+         corner bytes registered
+   3     table reads sub-block 0, sub-block 1 maximum registered as the table address
    4     table reads sub-block 1, sub-block 0 disparities selected by list, positions
          added and registered at the request queue
    5     sub-block 1 request registered
@@ -254,10 +259,23 @@ read of two rows of opposite parity and two adjacent words uses four different
 banks. At the top and bottom picture edges the row clamp can leave three
 distinct rows of one parity (y0 = -1 gives rows 0, 2, 3 and 6). The read
 schedule then pairs rows by parity and takes a third read, and the chain of
-that region reaches 5 and 6 cycles. The chain keeps no spare stage, so the
-table read cycle is closed by precomputing everything that does not depend on
-the disparity before edge 3 and by placing ``bvsp_texture_address`` beside the
-table, never by adding a stage.
+that region reaches 5 and 6 cycles. Rows y0+3 and y0+4 always come in the last
+read, so edges 2 to 5 of table 5 follow the last read in every case. The table
+address is registered, so the collar multiplexer is the only logic before the
+table pins. Only the maximum of an 8x4 sub-block 0 needs the last read's data
+in the cycle of its arrival, and every other term of the split and the maxima
+comes from registered corner bytes. The chain keeps no spare stage, so the
+two cycles of table 5 that carry read data (edges 1 to 2 and 3 to 4) are closed
+by precomputing everything else and by placing ``bvsp_texture_address`` beside
+the table, never by adding a stage (section 12.3).
+
+The intake issues a region when its depth tiles are present, the request queue
+has room for its two sub-blocks and the read schedule has given the previous
+region's last read. Every region takes two depth reads, or three, so regions
+enter the chain at least two cycles apart, and the table and the request queue
+each take at most one sub-block a cycle. RTL assertions check that no region
+reads before the previous one has finished and that the table is never given
+two reads in one cycle.
 
 The chain never stalls. A region enters it only when the request queue has room
 for both sub-blocks of every region in flight, so no SRAM read data ever waits.
@@ -295,22 +313,23 @@ probe stage clamps its window, forms the keys of the left and right tiles of
 each list used, and probes the tags. A missing tile is allocated at once as a
 pending line in the pseudo-LRU way that no queued request has pinned, and its
 fill is issued. Every line a queued request needs stays pinned until that
-request has read its last line. If no way of a set is free, the probe waits.
+request has read its last row group. If no way of a set is free, the probe waits.
 Allocation is in queue order, so the head request can always finish, and fills
 overlap the hit work of earlier requests.
 
 The head request starts only when all its tiles, for both lists, are present
 and the output buffer holds a region credit for it. Its tiles are the same for
 every slot, because the vertical disparity is zero and the rows lie in one tile
-row. It then reads one line per cycle through bank read, alignment, two filter
-stages, rounding or averaging, and the output buffer. A line is a luma row pair
-and its chroma row at 16 lanes, and one luma row and one plane of its chroma
-row at 8 lanes. A slot reads the window of one sub-block, and the two
-sub-blocks of a 4x8 region lie side by side, so a 4x8 region takes twice the
-slots of an 8x4 region. For each list an 8x4 region takes 4 slots and a 4x8
-region 8 at 16 lanes, and 8 and 16 at 8 lanes. A bi-predicted sub-block alternates list 0 and list 1 slots of the same line, so
-each list 0 line is averaged with its list 1 partner one cycle later.
-``pred_ready`` reaches only the output buffer.
+row. It then reads one row group per cycle through bank read, alignment, two
+filter stages, rounding or averaging, and the output buffer. A row group is a
+luma row pair and its chroma row at 16 lanes, and one luma row and one plane of
+its chroma row at 8 lanes. A slot reads the window of one sub-block, and the
+two sub-blocks of a 4x8 region lie side by side, so a 4x8 region takes twice
+the slots of an 8x4 region. For each list an 8x4 region takes 4 slots and a
+4x8 region 8 at 16 lanes, and 8 and 16 at 8 lanes. A bi-predicted sub-block
+alternates list 0 and list 1 slots of the same row group, so each list 0 row
+group is averaged with its list 1 partner one cycle later. ``pred_ready``
+reaches only the output buffer.
 
 The cache drives the bank addresses and a read slot from flops in cycle c. The
 aligner registers the slot at the end of cycle c, receives the bank data in
@@ -359,15 +378,16 @@ is pair ``min(max(offC + i, 0), hiC)`` of the 12 pairs of words wc0 to wc0+2.
 Tiles outside the picture are never fetched, because the clamped offsets never
 select a word beyond the picture, and the bank words there may hold anything.
 The x offset of the right half of a 4x8 region is already in ``xRef``
-(``xS = xR + 4``). Both rows of a line share the offsets and limits, so the edge
+(``xS = xR + 4``). Both rows of a row group share the offsets and limits, so the edge
 replication is the same at both sizes. At 8 lanes the aligner forms the window
-of the slot's row and the chroma window of its plane only. The row and the
-plane are selected in the same AND-OR level as the word rotation and the pair
-shift, from one-hot selects registered with the slot, so the bank data meets no
-further gate level on its way to the align registers.
+of the slot's row and the chroma window of its plane only. The row is folded
+into the one-hot select of the word rotation and the plane into that of the
+pair shift, both registered with the slot, so the bank data passes the same
+AND-OR stages at both sizes, with eight terms instead of four in the first.
 
-Slots of a sub-block follow its lines in order. For each line the list 0 slot
-comes first and, when bi-predicted, the list 1 slot in the very next cycle. A
+Slots of a sub-block follow its row groups in order. For each row group the
+list 0 slot comes first and, when bi-predicted, the list 1 slot in the very
+next cycle. A
 sub-block with list 1 alone gives list 1 slots only. Sub-block 0 of an 8x4
 region gives k = 0 and 1 and sub-block 1 gives k = 2 and 3, both with
 ``rd_half`` 0. Sub-block 0 of a 4x8 region gives k = 0 to 3 with ``rd_half`` 0
@@ -377,13 +397,17 @@ sub-block 0 at 8 lanes thus gives the slots (list, k, row) (0, 0, 0),
 (1, 0, 0), (0, 0, 1), (1, 0, 1), (0, 1, 0), (1, 1, 0), (0, 1, 1) and (1, 1, 1).
 The slots of the next sub-block follow without a gap when it is ready.
 
-Fill beats are written only in cycles without a read slot, and a beat is taken
-only in a cycle whose next cycle holds no slot. A beat that finds the slots
-running waits in its one-beat buffer with ``m_axi_rready`` low, and it is
-written in the first cycle between slots, which comes at the latest when the
-head request waits for a fill. The rule is the same at both sizes. At 8 lanes
-four luma banks are idle in every slot, but the chroma banks are read in every
-slot, and one rule for both kinds of beat keeps the write port simple.
+Fill beats are written only in cycles without a read slot. The cache takes a
+texture beat from the AXI master only in a cycle whose next cycle holds no
+slot, and writes it in that next cycle. Until then the beat waits at the head
+of the master's two-entry read buffer, beats of every ID wait behind it, and
+``m_axi_rready`` is low while the buffer is full. A cycle without a slot comes
+at the latest when the request that needs the fill reaches the head and waits
+for it, after the slots of at most the 15 requests queued ahead of it. For
+bi-predicted 4x8 sub-blocks that is 15 x 16 = 240 cycles at 8 lanes and 120
+cycles at 16 lanes. The rule is the same at both sizes. At 8 lanes four luma
+banks are idle in every slot, but the chroma banks are read in every slot, and
+one rule for both kinds of beat keeps the write port simple.
 
 3.3 Lanes and output buffer
 ---------------------------
@@ -397,27 +421,28 @@ Cb in the slot of row 2k and Cr in that of row 2k+1. A 4x8 slot enables only
 the luma lanes with ``l mod 8`` below 4 and the chroma lanes with ``j mod 4``
 below 2. Every lane has two pipeline stages and is clock gated by its enable.
 
-The averaging stage keeps the list 0 results of a bi-predicted line for one
-cycle and averages them with the list 1 results of the same line in the next
-cycle. A uni-predicted line is rounded alone (section 2.7). The stage then
-writes one beat a line into a register in front of the output buffer. A 4x8
-line carries luma columns 0 to 3 and chroma columns 0 and 1, which are copied
-to columns 4 to 7 and 2 and 3, so either half of a beat can be written. At 8
-lanes the line's row is copied into both luma rows of the beat and its plane
-into both chroma fields.
+The averaging stage keeps the list 0 results of a bi-predicted row group for
+one cycle and averages them with the list 1 results of the same row group in
+the next cycle. A uni-predicted row group is rounded alone (section 2.7). The
+stage then writes one beat for each row group into a register in front of the
+output buffer. A 4x8 row group carries luma columns 0 to 3 and chroma columns 0
+and 1, which are copied to columns 4 to 7 and 2 and 3, so either half of a
+beat can be written. At 8 lanes the row is copied into both luma rows of the
+beat and the plane into both chroma fields.
 
 The output buffer holds four regions of four beats (``OUTPUT_REGIONS``). Each
 beat entry is written in two halves. The left half holds luma columns 0 to 3 of
 both rows and chroma columns 0 and 1 of both planes, and the right half the
-rest. An 8x4 line writes both halves of entry k of its region, and a 4x8 line
-the half of its sub-block, so the two sub-blocks of a 4x8 region fill the two
-halves of the same four entries. The head entry is sent once both of its halves
-are present, which puts the beats of a 4x8 region into the order k = 0 to 3.
-At 8 lanes the buffer first takes the row 2k line into an assembly register of
-96 bits (luma row 2k and Cb). The row 2k+1 line then writes the entry with luma
-row 2k and Cb from the register, and luma row 2k+1 and Cr from its own beat.
-The row 2k+1 line always follows its row 2k line, with at most one list 0 slot
-between them, so the register never holds two lines.
+rest. An 8x4 row group writes both halves of entry k of its region, and a 4x8
+row group the half of its sub-block, so the two sub-blocks of a 4x8 region fill
+the two halves of the same four entries. The head entry is sent once both of
+its halves are present, which puts the beats of a 4x8 region into the order
+k = 0 to 3. At 8 lanes the buffer first takes the row 2k beat into an assembly
+register of 96 bits (luma row 2k and Cb). The row 2k+1 beat then writes the
+entry with luma row 2k and Cb from the register, and luma row 2k+1 and Cr from
+its own data. The row 2k+1 beat always follows its row 2k beat, with at most
+one list 0 slot between them, so the register never holds two rows. An RTL
+assertion checks this order.
 
 A beat moves to the ``pred_data`` register when the head entry is complete and
 that register is empty or is being taken, so reconstruction sees a beat on
@@ -564,12 +589,16 @@ keeps its way pinned until the requests that waited for it have read it, so a
 request that probes the tile before then allocates it in another way and
 replaces a valid line of the set.
 
-The left and right tiles of a request are always in different sets, and the
-tiles of its two lists may share one. A tile is never held in two ways, so a
-request whose lists name one tile uses one line for both. Fill beats (one tile
-row of 16 bytes, two words in two banks) are written in cycles in which the
-texture path does not read those banks. A beat that finds a bank busy waits in
-a one-beat buffer, with ``m_axi_rready`` held low meanwhile.
+The tiles of a list are those of the first and last samples of its window
+clamped into the picture, luma columns ``clampX(xRef - 3)`` and
+``clampX(xRef + wS + 3)``. They are one tile or two adjacent tiles, and two
+adjacent tiles are always in different sets. A window inside one tile needs
+that tile alone. That happens wherever the window fits into one tile, which
+includes clamped windows at the picture edges and every request in a picture
+16 samples wide. The tiles of the two lists may share a set. A tile is
+never held in two ways, so a request whose lists name one tile uses one line
+for both. Fill beats (one tile row of 16 bytes, two words in two banks) are
+written only in cycles without a read slot (section 3.2).
 
 5.3 Fills
 ---------
@@ -918,7 +947,7 @@ share, since the drops of the block and the SoC add. It is analysed with the
 sources on the M9 strap segments under the SoC's bump pads, whose pitch and size
 are SoC inputs given in the integration notes, not at every strap. Each macro is
 taken to draw 3 mW (an estimate, because the macro models carry no power), so
-the macros draw 51 mW, about 1.4 W/mm2 over the block and about 2.3 W/mm2 over
+the macros draw 51 mW, about 1.2 W/mm2 over the block and about 2.3 W/mm2 over
 the two macro rows (2 x 42 um x 267 um).
 
 12 Budgets
@@ -953,7 +982,7 @@ at 0.1 um2 a buffer. The sign-off cell limit is 100,000.
 12.2 Throughput
 ---------------
 
-On hits a region takes one read slot for each line, list and sub-block
+On hits a region takes one read slot for each row group, list and sub-block
 (section 3.2), and the slots of successive regions follow back to back while
 the output buffer holds credits. A fully bi-predicted region therefore takes 8
 cycles when split 8x4 and 16 when split 4x8 at 16 lanes, and 16 and 32 at 8
@@ -1001,6 +1030,16 @@ at SS. The macro figures rest on the typical-only SRAM model and are estimates.
 
 Clamping and tile keys are kept out of this cycle (section 3.1). A texture bank
 read to the aligner register is about 670 ps with skew (estimate).
+
+The other cycle of the chain that carries read data runs from the last depth
+read to the table address register (edges 1 to 2 of table 5). It holds the
+depth clock to data (240 ps, estimate), the collar multiplexer (50 ps), the
+one-hot select of the two row y0+3 bytes (about 100 ps), their compares with
+the registered top maximum (about 200 ps), the three-way pick (50 ps) and
+setup, uncertainty and variation (105 ps), about 745 ps before wire, all
+estimates. Both
+cycles are register to register and meet setup at SS in the sign-off of run
+r009 at 16 lanes. Neither depends on ``LUMA_LANES``.
 
 12.4 Hold at the macro inputs
 -----------------------------
@@ -1078,7 +1117,7 @@ and on the typical-only macro model, so they are estimates.
    =======================================  ==========================================
    synthesized cells, all                   80,728 (74,965 without buffers and ties)
    synthesized flops, clock gates           15,786 and 397
-   synthesized cell area                    11,276 um2, plus 11,700 um2 of macros
+   synthesized cell area                    11,276 um2, plus 11,696 um2 of macros (Liberty)
    ``LUMA_LANES``                           16 (8 is not built yet, see below)
    outline at 53% (width x height)          296.028 um x 147.960 um core, frozen
    scan chains                              8 chains of 1,973 flops
