@@ -2,8 +2,13 @@
 // bvsp.sv : backward view-synthesis prediction unit
 // ============================================================================
 
+// Luma lanes of the top when no parameter is given, 8 or 16
+`ifndef BVSP_LUMA_LANES
+`define BVSP_LUMA_LANES 16
+`endif
+
 module bvsp #(
-  parameter int LUMA_LANES = 16
+  parameter int LUMA_LANES = `BVSP_LUMA_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -52,6 +57,7 @@ module bvsp #(
 
   localparam int MACROS        = 17;
   localparam int CHROMA_LANES  = LUMA_LANES / 2;
+  localparam int ROWS          = LUMA_LANES / 8;
   localparam int LUMA_WINDOW   = 15;
   localparam int CHROMA_WINDOW = 7;
 
@@ -211,6 +217,7 @@ module bvsp #(
   logic [3:0]        rd_chroma_high;
   logic [2:0]        rd_chroma_frac;
   logic [1:0]        rd_row_pair;
+  logic              rd_row;
   logic              rd_split;
   logic              rd_half;
   logic              rd_last;
@@ -262,29 +269,31 @@ module bvsp #(
   logic [3:0]        chain_cycle;
 
   // Aligned windows and predictions
-  logic              align_valid;
-  logic              align_list;
-  logic              align_bi;
-  logic [1:0]        align_luma_frac;
-  logic [2:0]        align_chroma_frac;
-  logic [1:0]        align_row_pair;
-  logic              align_split;
-  logic              align_half;
-  logic              align_last;
-  logic              align_command_last;
-  logic [15:0]       align_luma_enable;
-  logic [7:0]        align_chroma_enable;
-  logic [239:0]      align_luma;
-  logic [111:0]      align_chroma;
-  logic [16*16-1:0]  luma_prediction;
-  logic [8*16-1:0]   chroma_prediction;
-  logic              output_beat_valid;
-  logic [191:0]      output_beat_data;
-  logic [1:0]        output_beat_row_pair;
-  logic              output_beat_split;
-  logic              output_beat_half;
-  logic              output_beat_last;
-  logic              output_beat_command_last;
+  logic                            align_valid;
+  logic                            align_list;
+  logic                            align_bi;
+  logic [1:0]                      align_luma_frac;
+  logic [2:0]                      align_chroma_frac;
+  logic [1:0]                      align_row_pair;
+  logic                            align_row;
+  logic                            align_split;
+  logic                            align_half;
+  logic                            align_last;
+  logic                            align_command_last;
+  logic [LUMA_LANES-1:0]           align_luma_enable;
+  logic [CHROMA_LANES-1:0]         align_chroma_enable;
+  logic [ROWS*LUMA_WINDOW*8-1:0]   align_luma;
+  logic [ROWS*CHROMA_WINDOW*8-1:0] align_chroma;
+  logic [16*LUMA_LANES-1:0]        luma_prediction;
+  logic [16*CHROMA_LANES-1:0]      chroma_prediction;
+  logic                            output_beat_valid;
+  logic [191:0]                    output_beat_data;
+  logic [1:0]                      output_beat_row_pair;
+  logic                            output_beat_row;
+  logic                            output_beat_split;
+  logic                            output_beat_half;
+  logic                            output_beat_last;
+  logic                            output_beat_command_last;
 
   // ==========================================================================
   // Reset and port gating
@@ -670,7 +679,9 @@ module bvsp #(
   // Texture cache
   // ==========================================================================
 
-  bvsp_texture_cache u_texture_cache (
+  bvsp_texture_cache #(
+    .LUMA_LANES (LUMA_LANES)
+  ) u_texture_cache (
     .clk               (clk),
     .reset             (reset),
     .scan_enable       (scan_enable),
@@ -736,6 +747,7 @@ module bvsp #(
     .rd_chroma_high    (rd_chroma_high),
     .rd_chroma_frac    (rd_chroma_frac),
     .rd_row_pair       (rd_row_pair),
+    .rd_row            (rd_row),
     .rd_split          (rd_split),
     .rd_half           (rd_half),
     .rd_last           (rd_last),
@@ -748,7 +760,9 @@ module bvsp #(
   // Alignment, filters and output
   // ==========================================================================
 
-  bvsp_texture_align u_texture_align (
+  bvsp_texture_align #(
+    .LUMA_LANES (LUMA_LANES)
+  ) u_texture_align (
     .clk                 (clk),
     .reset               (reset),
     .scan_enable         (scan_enable),
@@ -764,6 +778,7 @@ module bvsp #(
     .rd_chroma_high      (rd_chroma_high),
     .rd_chroma_frac      (rd_chroma_frac),
     .rd_row_pair         (rd_row_pair),
+    .rd_row              (rd_row),
     .rd_split            (rd_split),
     .rd_half             (rd_half),
     .rd_last             (rd_last),
@@ -776,6 +791,7 @@ module bvsp #(
     .align_luma_frac     (align_luma_frac),
     .align_chroma_frac   (align_chroma_frac),
     .align_row_pair      (align_row_pair),
+    .align_row           (align_row),
     .align_split         (align_split),
     .align_half          (align_half),
     .align_last          (align_last),
@@ -785,6 +801,10 @@ module bvsp #(
     .align_luma          (align_luma),
     .align_chroma        (align_chroma)
   );
+
+  if (LUMA_LANES != 8 && LUMA_LANES != 16) begin : g_lanes_check
+    $error("LUMA_LANES must be 8 or 16");
+  end
 
   // Lane l filters row l / 8 from sample l % 8 of the aligned window
   for (genvar lane = 0; lane < LUMA_LANES; lane++) begin : g_luma_lane
@@ -799,7 +819,7 @@ module bvsp #(
     );
   end
 
-  // Lanes 0 to 3 filter Cb, lanes 4 to 7 Cr
+  // Lanes 0 to 3 filter Cb and lanes 4 to 7 Cr, or at 8 lanes the slot's plane
   for (genvar lane = 0; lane < CHROMA_LANES; lane++) begin : g_chroma_lane
     bvsp_chroma_filter u_filter (
       .clk         (clk),
@@ -812,7 +832,9 @@ module bvsp #(
     );
   end
 
-  bvsp_bipred u_bipred (
+  bvsp_bipred #(
+    .LUMA_LANES (LUMA_LANES)
+  ) u_bipred (
     .clk                (clk),
     .reset              (reset),
     .scan_enable        (scan_enable),
@@ -820,6 +842,7 @@ module bvsp #(
     .align_list         (align_list),
     .align_bi           (align_bi),
     .align_row_pair     (align_row_pair),
+    .align_row          (align_row),
     .align_split        (align_split),
     .align_half         (align_half),
     .align_last         (align_last),
@@ -829,19 +852,23 @@ module bvsp #(
     .beat_valid         (output_beat_valid),
     .beat_data          (output_beat_data),
     .beat_row_pair      (output_beat_row_pair),
+    .beat_row           (output_beat_row),
     .beat_split         (output_beat_split),
     .beat_half          (output_beat_half),
     .beat_last          (output_beat_last),
     .beat_command_last  (output_beat_command_last)
   );
 
-  bvsp_output u_output (
+  bvsp_output #(
+    .LUMA_LANES (LUMA_LANES)
+  ) u_output (
     .clk               (clk),
     .reset             (reset),
     .scan_enable       (scan_enable),
     .beat_valid        (output_beat_valid),
     .beat_data         (output_beat_data),
     .beat_row_pair     (output_beat_row_pair),
+    .beat_row          (output_beat_row),
     .beat_split        (output_beat_split),
     .beat_half         (output_beat_half),
     .beat_last         (output_beat_last),

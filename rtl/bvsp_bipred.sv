@@ -2,31 +2,37 @@
 // bvsp_bipred.sv : prediction rounding, list averaging and clipping
 // ============================================================================
 
-module bvsp_bipred (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         scan_enable,
+module bvsp_bipred #(
+  parameter int LUMA_LANES = 16
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_enable,
 
-  input  logic         align_valid,
-  input  logic         align_list,
-  input  logic         align_bi,
-  input  logic [1:0]   align_row_pair,
-  input  logic         align_split,
-  input  logic         align_half,
-  input  logic         align_last,
-  input  logic         align_command_last,
+  input  logic                     align_valid,
+  input  logic                     align_list,
+  input  logic                     align_bi,
+  input  logic [1:0]               align_row_pair,
+  input  logic                     align_row,
+  input  logic                     align_split,
+  input  logic                     align_half,
+  input  logic                     align_last,
+  input  logic                     align_command_last,
 
-  input  logic [255:0] luma_prediction,
-  input  logic [127:0] chroma_prediction,
+  input  logic [16*LUMA_LANES-1:0] luma_prediction,
+  input  logic [8*LUMA_LANES-1:0]  chroma_prediction,
 
-  output logic         beat_valid,
-  output logic [191:0] beat_data,
-  output logic [1:0]   beat_row_pair,
-  output logic         beat_split,
-  output logic         beat_half,
-  output logic         beat_last,
-  output logic         beat_command_last
+  output logic                     beat_valid,
+  output logic [191:0]             beat_data,
+  output logic [1:0]               beat_row_pair,
+  output logic                     beat_row,
+  output logic                     beat_split,
+  output logic                     beat_half,
+  output logic                     beat_last,
+  output logic                     beat_command_last
 );
+
+  localparam int ROWS = LUMA_LANES / 8;
 
   // ==========================================================================
   // Token delay matching the two filter stages
@@ -37,6 +43,7 @@ module bvsp_bipred (
   logic       first_list;
   logic       first_bi;
   logic [1:0] first_row_pair;
+  logic       first_row;
   logic       first_split;
   logic       first_half;
   logic       first_last;
@@ -46,6 +53,7 @@ module bvsp_bipred (
   logic       second_list;
   logic       second_bi;
   logic [1:0] second_row_pair;
+  logic       second_row;
   logic       second_split;
   logic       second_half;
   logic       second_last;
@@ -72,6 +80,7 @@ module bvsp_bipred (
     first_list         <= align_list;
     first_bi           <= align_bi;
     first_row_pair     <= align_row_pair;
+    first_row          <= align_row;
     first_split        <= align_split;
     first_half         <= align_half;
     first_last         <= align_last;
@@ -89,6 +98,7 @@ module bvsp_bipred (
     second_list         <= first_list;
     second_bi           <= first_bi;
     second_row_pair     <= first_row_pair;
+    second_row          <= first_row;
     second_split        <= first_split;
     second_half         <= first_half;
     second_last         <= first_last;
@@ -99,10 +109,10 @@ module bvsp_bipred (
   // List 0 hold
   // ==========================================================================
 
-  logic         hold_enable;
-  logic         hold_clock;
-  logic [255:0] held_luma;
-  logic [127:0] held_chroma;
+  logic                     hold_enable;
+  logic                     hold_clock;
+  logic [16*LUMA_LANES-1:0] held_luma;
+  logic [8*LUMA_LANES-1:0]  held_chroma;
 
   assign hold_enable = second_valid && second_bi && !second_list;
 
@@ -136,10 +146,10 @@ module bvsp_bipred (
     end
   endfunction
 
-  logic [7:0] luma_sample [16];
-  logic [7:0] chroma_sample [8];
+  logic [7:0] luma_sample [LUMA_LANES];
+  logic [7:0] chroma_sample [LUMA_LANES/2];
 
-  for (genvar lane = 0; lane < 16; lane++) begin : g_luma
+  for (genvar lane = 0; lane < LUMA_LANES; lane++) begin : g_luma
     logic [15:0] current;
     logic [15:0] partner;
 
@@ -148,7 +158,7 @@ module bvsp_bipred (
     assign luma_sample[lane] = average(partner, current);
   end
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_chroma
+  for (genvar lane = 0; lane < LUMA_LANES / 2; lane++) begin : g_chroma
     logic [15:0] current;
     logic [15:0] partner;
 
@@ -163,15 +173,17 @@ module bvsp_bipred (
 
   // A 4x8 half carries columns 0 to 3 in lanes 0 to 3, and they are copied
   // to columns 4 to 7 as well so that either half of the beat can be written.
+  // At 8 lanes the one row is placed in both luma rows and the one plane in
+  // both chroma fields, and the output takes each from the slot that owns it.
   logic [191:0] beat_next;
 
   for (genvar row = 0; row < 2; row++) begin : g_luma_row
     for (genvar column = 0; column < 8; column++) begin : g_column
       if (column < 4) begin : g_left
-        assign beat_next[64*row + 8*column +: 8] = luma_sample[8*row + column];
+        assign beat_next[64*row + 8*column +: 8] = luma_sample[8*(row % ROWS) + column];
       end else begin : g_right
-        assign beat_next[64*row + 8*column +: 8] = second_split ? luma_sample[8*row + column - 4] :
-                                                                  luma_sample[8*row + column];
+        assign beat_next[64*row + 8*column +: 8] = second_split ? luma_sample[8*(row % ROWS) + column - 4] :
+                                                                  luma_sample[8*(row % ROWS) + column];
       end
     end
   end
@@ -179,10 +191,10 @@ module bvsp_bipred (
   for (genvar plane = 0; plane < 2; plane++) begin : g_chroma_plane
     for (genvar column = 0; column < 4; column++) begin : g_column
       if (column < 2) begin : g_left
-        assign beat_next[128 + 32*plane + 8*column +: 8] = chroma_sample[4*plane + column];
+        assign beat_next[128 + 32*plane + 8*column +: 8] = chroma_sample[4*(plane % ROWS) + column];
       end else begin : g_right
-        assign beat_next[128 + 32*plane + 8*column +: 8] = second_split ? chroma_sample[4*plane + column - 2] :
-                                                                          chroma_sample[4*plane + column];
+        assign beat_next[128 + 32*plane + 8*column +: 8] = second_split ? chroma_sample[4*(plane % ROWS) + column - 2] :
+                                                                          chroma_sample[4*(plane % ROWS) + column];
       end
     end
   end
@@ -214,6 +226,7 @@ module bvsp_bipred (
   always_ff @(posedge beat_clock) begin
     beat_data         <= beat_next;
     beat_row_pair     <= second_row_pair;
+    beat_row          <= second_row;
     beat_split        <= second_split;
     beat_half         <= second_half;
     beat_last         <= second_last;

@@ -3,6 +3,7 @@
 // ============================================================================
 
 module bvsp_output #(
+  parameter int LUMA_LANES     = 16,
   parameter int OUTPUT_REGIONS = 4
 ) (
   input  logic         clk,
@@ -12,6 +13,9 @@ module bvsp_output #(
   input  logic         beat_valid,
   input  logic [191:0] beat_data,
   input  logic [1:0]   beat_row_pair,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic         beat_row,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         beat_split,
   input  logic         beat_half,
   input  logic         beat_last,
@@ -36,14 +40,45 @@ module bvsp_output #(
 
   logic [REGION_BITS-1:0] write_region;
   logic [ENTRY_BITS-1:0]  write_entry;
+  logic                   write_beat;
+  logic [191:0]           write_data;
   logic                   write_left;
   logic                   write_right;
   logic [ENTRIES-1:0]     written_left;
   logic [ENTRIES-1:0]     written_right;
 
+  // Beat assembly
+  // At 8 lanes the row 2k slot brings luma row 2k and Cb, and the row 2k+1
+  // slot that follows brings luma row 2k+1 and Cr. The first is held here,
+  // and the entry is written with the second.
+  if (LUMA_LANES == 8) begin : g_assembly
+    logic        assembly_enable;
+    logic        assembly_clock;
+    logic [95:0] assembly;
+
+    assign assembly_enable = beat_valid && !beat_row;
+
+    bvsp_clock_gate u_assembly_gate (
+      .clk         (clk),
+      .enable      (assembly_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (assembly_clock)
+    );
+
+    always_ff @(posedge assembly_clock) begin
+      assembly <= {beat_data[159:128], beat_data[63:0]};
+    end
+
+    assign write_beat = beat_valid && beat_row;
+    assign write_data = {beat_data[191:160], assembly[95:64], beat_data[127:64], assembly[63:0]};
+  end else begin : g_whole
+    assign write_beat = beat_valid;
+    assign write_data = beat_data;
+  end
+
   assign write_entry = {write_region, beat_row_pair};
-  assign write_left  = beat_valid && (!beat_split || !beat_half);
-  assign write_right = beat_valid && (!beat_split || beat_half);
+  assign write_left  = write_beat && (!beat_split || !beat_half);
+  assign write_right = write_beat && (!beat_split || beat_half);
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_written
     assign written_left[entry]  = write_left && write_entry == ENTRY_BITS'(entry);
@@ -84,11 +119,11 @@ module bvsp_output #(
     );
 
     always_ff @(posedge left_clock) begin
-      left_data <= {beat_data[175:160], beat_data[143:128], beat_data[95:64], beat_data[31:0]};
+      left_data <= {write_data[175:160], write_data[143:128], write_data[95:64], write_data[31:0]};
     end
 
     always_ff @(posedge right_clock) begin
-      right_data <= {beat_data[191:176], beat_data[159:144], beat_data[127:96], beat_data[63:32]};
+      right_data <= {write_data[191:176], write_data[159:144], write_data[127:96], write_data[63:32]};
     end
 
     assign entry_data[entry] = {right_data[95:80], left_data[95:80],
@@ -211,6 +246,31 @@ module bvsp_output #(
     if (!reset) begin
       assert ((written_left & present_left) == '0 && (written_right & present_right) == '0)
         else $error("output buffer overrun");
+    end
+  end
+
+  // At 8 lanes every row 2k beat is followed by its row 2k+1 beat before the
+  // next row 2k beat. Kept for the check only.
+  if (LUMA_LANES == 8) begin : g_assembly_check
+    logic       assembly_held;
+    logic [2:0] assembly_key;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        assembly_held <= 1'b0;
+      end else if (beat_valid) begin
+        assembly_held <= !beat_row;
+      end
+      if (beat_valid && !beat_row) begin
+        assembly_key <= {beat_row_pair, beat_half};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset && beat_valid) begin
+        assert (beat_row == assembly_held && (!beat_row || assembly_key == {beat_row_pair, beat_half}))
+          else $error("row %0d beat out of order at the output assembly", beat_row);
+      end
     end
   end
 

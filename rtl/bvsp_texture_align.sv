@@ -2,45 +2,50 @@
 // bvsp_texture_align.sv : texture bank words to filter windows
 // ============================================================================
 
-module bvsp_texture_align (
-  input  logic               clk,
-  input  logic               reset,
-  input  logic               scan_enable,
+module bvsp_texture_align #(
+  parameter int LUMA_LANES = 16,
+  localparam int ROWS      = LUMA_LANES / 8
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         scan_enable,
 
-  input  logic               rd_valid,
-  input  logic               rd_list,
-  input  logic               rd_bi,
-  input  logic [1:0]         rd_luma_base,
-  input  logic signed [5:0]  rd_luma_offset,
-  input  logic [4:0]         rd_luma_high,
-  input  logic [1:0]         rd_luma_frac,
-  input  logic [1:0]         rd_chroma_base,
-  input  logic signed [4:0]  rd_chroma_offset,
-  input  logic [3:0]         rd_chroma_high,
-  input  logic [2:0]         rd_chroma_frac,
-  input  logic [1:0]         rd_row_pair,
-  input  logic               rd_split,
-  input  logic               rd_half,
-  input  logic               rd_last,
-  input  logic               rd_command_last,
+  input  logic                         rd_valid,
+  input  logic                         rd_list,
+  input  logic                         rd_bi,
+  input  logic [1:0]                   rd_luma_base,
+  input  logic signed [5:0]            rd_luma_offset,
+  input  logic [4:0]                   rd_luma_high,
+  input  logic [1:0]                   rd_luma_frac,
+  input  logic [1:0]                   rd_chroma_base,
+  input  logic signed [4:0]            rd_chroma_offset,
+  input  logic [3:0]                   rd_chroma_high,
+  input  logic [2:0]                   rd_chroma_frac,
+  input  logic [1:0]                   rd_row_pair,
+  input  logic                         rd_row,
+  input  logic                         rd_split,
+  input  logic                         rd_half,
+  input  logic                         rd_last,
+  input  logic                         rd_command_last,
 
-  input  logic [511:0]       luma_rdata,
-  input  logic [255:0]       chroma_rdata,
+  input  logic [511:0]                 luma_rdata,
+  input  logic [255:0]                 chroma_rdata,
 
-  output logic               align_valid,
-  output logic               align_list,
-  output logic               align_bi,
-  output logic [1:0]         align_luma_frac,
-  output logic [2:0]         align_chroma_frac,
-  output logic [1:0]         align_row_pair,
-  output logic               align_split,
-  output logic               align_half,
-  output logic               align_last,
-  output logic               align_command_last,
-  output logic [15:0]        align_luma_enable,
-  output logic [7:0]         align_chroma_enable,
-  output logic [239:0]       align_luma,
-  output logic [111:0]       align_chroma
+  output logic                         align_valid,
+  output logic                         align_list,
+  output logic                         align_bi,
+  output logic [1:0]                   align_luma_frac,
+  output logic [2:0]                   align_chroma_frac,
+  output logic [1:0]                   align_row_pair,
+  output logic                         align_row,
+  output logic                         align_split,
+  output logic                         align_half,
+  output logic                         align_last,
+  output logic                         align_command_last,
+  output logic [LUMA_LANES-1:0]        align_luma_enable,
+  output logic [LUMA_LANES/2-1:0]      align_chroma_enable,
+  output logic [ROWS*120-1:0]          align_luma,
+  output logic [ROWS*56-1:0]           align_chroma
 );
 
   localparam int LUMA_WINDOW   = 15;
@@ -72,6 +77,11 @@ module bvsp_texture_align (
   logic [3:0]               chroma_edge_next;
   logic [CHROMA_WINDOW-1:0] chroma_left_next;
   logic [CHROMA_WINDOW-1:0] chroma_right_next;
+  logic [ROWS-1:0][1:0]     source_next;
+  logic [ROWS-1:0][7:0]     luma_word_row_next;
+  logic [ROWS-1:0][7:0]     luma_edge_row_next;
+  logic [ROWS-1:0][7:0]     chroma_pair_row_next;
+  logic [ROWS-1:0][7:0]     chroma_edge_row_next;
 
   // Rotation
   assign luma_rotate      = {rd_luma_base, 3'b000} + rd_luma_offset[4:0];
@@ -90,6 +100,23 @@ module bvsp_texture_align (
   assign luma_edge_next   = 4'b0001 << luma_edge_word;
   assign chroma_edge_word = rd_chroma_base + rd_chroma_high[3:2];
   assign chroma_edge_next = 4'b0001 << chroma_edge_word;
+
+  // Source bank row and chroma plane of each aligned row
+  // At 16 lanes aligned row r takes bank row r and plane r. At 8 lanes the
+  // one aligned row takes the slot's bank row and plane. The row is folded
+  // into the one-hot selects, so the read data passes one AND-OR level for
+  // the word rotation at either size.
+  for (genvar row = 0; row < ROWS; row++) begin : g_source
+    assign source_next[row]          = LUMA_LANES == 8 ? 2'b01 << rd_row : 2'b01 << row;
+    assign luma_word_row_next[row]   = {{4{source_next[row][1]}} & luma_word_next,
+                                        {4{source_next[row][0]}} & luma_word_next};
+    assign luma_edge_row_next[row]   = {{4{source_next[row][1]}} & luma_edge_next,
+                                        {4{source_next[row][0]}} & luma_edge_next};
+    assign chroma_pair_row_next[row] = {{4{source_next[row][1]}} & chroma_pair_next,
+                                        {4{source_next[row][0]}} & chroma_pair_next};
+    assign chroma_edge_row_next[row] = {{4{source_next[row][1]}} & chroma_edge_next,
+                                        {4{source_next[row][0]}} & chroma_edge_next};
+  end
 
   // Clamp masks
   for (genvar i = 0; i < LUMA_WINDOW; i++) begin : g_luma_mask
@@ -111,22 +138,24 @@ module bvsp_texture_align (
   // Select registers
   logic                     select_valid;
   logic                     select_clock;
-  logic [3:0]               luma_word;
   logic [3:0]               luma_step;
   logic [1:0]               luma_byte;
-  logic [3:0]               luma_edge;
   logic [LUMA_WINDOW-1:0]   luma_left;
   logic [LUMA_WINDOW-1:0]   luma_right;
   logic [3:0]               chroma_word;
-  logic [3:0]               chroma_pair;
-  logic [3:0]               chroma_edge;
   logic [CHROMA_WINDOW-1:0] chroma_left;
   logic [CHROMA_WINDOW-1:0] chroma_right;
+  logic [ROWS-1:0][1:0]     source_row;
+  logic [ROWS-1:0][7:0]     luma_word_row;
+  logic [ROWS-1:0][7:0]     luma_edge_row;
+  logic [ROWS-1:0][7:0]     chroma_pair_row;
+  logic [ROWS-1:0][7:0]     chroma_edge_row;
   logic                     select_list;
   logic                     select_bi;
   logic [1:0]               select_luma_frac;
   logic [2:0]               select_chroma_frac;
   logic [1:0]               select_row_pair;
+  logic                     select_row;
   logic                     select_split;
   logic                     select_half;
   logic                     select_last;
@@ -148,15 +177,16 @@ module bvsp_texture_align (
   );
 
   always_ff @(posedge select_clock) begin
-    luma_word           <= luma_word_next;
+    luma_word_row       <= luma_word_row_next;
     luma_step           <= luma_step_next;
     luma_byte           <= luma_byte_next;
-    luma_edge           <= luma_edge_next;
+    luma_edge_row       <= luma_edge_row_next;
+    source_row          <= source_next;
     luma_left           <= luma_left_next;
     luma_right          <= luma_right_next;
     chroma_word         <= chroma_word_next;
-    chroma_pair         <= chroma_pair_next;
-    chroma_edge         <= chroma_edge_next;
+    chroma_pair_row     <= chroma_pair_row_next;
+    chroma_edge_row     <= chroma_edge_row_next;
     chroma_left         <= chroma_left_next;
     chroma_right        <= chroma_right_next;
     select_list         <= rd_list;
@@ -164,6 +194,7 @@ module bvsp_texture_align (
     select_luma_frac    <= rd_luma_frac;
     select_chroma_frac  <= rd_chroma_frac;
     select_row_pair     <= rd_row_pair;
+    select_row          <= rd_row;
     select_split        <= rd_split;
     select_half         <= rd_half;
     select_last         <= rd_last;
@@ -177,24 +208,27 @@ module bvsp_texture_align (
   // A negative offset only occurs with wx0 = 0, so the left edge sample is
   // byte 0 of bank 0. The bytes that the rotation wraps in front of it are
   // replaced by the left mask.
-  logic [2*LUMA_WINDOW*8-1:0] luma_aligned;
+  logic [ROWS*LUMA_WINDOW*8-1:0]   luma_aligned;
+  logic [ROWS*CHROMA_WINDOW*8-1:0] chroma_aligned;
 
-  for (genvar row = 0; row < 2; row++) begin : g_luma_row
-    logic [255:0]             ring;
+  for (genvar row = 0; row < ROWS; row++) begin : g_luma_row
     logic [22*8-1:0]          word_rotated;
     logic [16*8-1:0]          step_shifted;
     logic [LUMA_WINDOW*8-1:0] byte_shifted;
     logic [7:0]               edge_low;
     logic [7:0]               edge_high;
 
-    assign ring = luma_rdata[256*row +: 256];
-
     // Word rotation
-    for (genvar m = 0; m < 22; m++) begin : g_word
-      assign word_rotated[8*m +: 8] = ({8{luma_word[0]}} & ring[8*m +: 8])
-                                    | ({8{luma_word[1]}} & ring[8*((m + 8) % 32) +: 8])
-                                    | ({8{luma_word[2]}} & ring[8*((m + 16) % 32) +: 8])
-                                    | ({8{luma_word[3]}} & ring[8*((m + 24) % 32) +: 8]);
+    always_comb begin
+      word_rotated = '0;
+      for (int m = 0; m < 22; m++) begin
+        for (int bank_row = 0; bank_row < 2; bank_row++) begin
+          for (int word = 0; word < 4; word++) begin
+            word_rotated[8*m +: 8] |= {8{luma_word_row[row][4*bank_row + word]}}
+                                      & luma_rdata[256*bank_row + 8*((m + 8*word) % 32) +: 8];
+          end
+        end
+      end
     end
 
     // Byte shift
@@ -211,11 +245,16 @@ module bvsp_texture_align (
     end
 
     // Picture edges
-    assign edge_low  = ring[7:0];
-    assign edge_high = ({8{luma_edge[0]}} & ring[63:56])
-                     | ({8{luma_edge[1]}} & ring[127:120])
-                     | ({8{luma_edge[2]}} & ring[191:184])
-                     | ({8{luma_edge[3]}} & ring[255:248]);
+    always_comb begin
+      edge_low  = '0;
+      edge_high = '0;
+      for (int bank_row = 0; bank_row < 2; bank_row++) begin
+        edge_low |= {8{source_row[row][bank_row]}} & luma_rdata[256*bank_row +: 8];
+        for (int word = 0; word < 4; word++) begin
+          edge_high |= {8{luma_edge_row[row][4*bank_row + word]}} & luma_rdata[256*bank_row + 64*word + 56 +: 8];
+        end
+      end
+    end
 
     // Clamp
     for (genvar i = 0; i < LUMA_WINDOW; i++) begin : g_sample
@@ -229,13 +268,9 @@ module bvsp_texture_align (
     end
   end
 
-  logic [CHROMA_WINDOW*16-1:0] chroma_aligned;
-  logic [10*16-1:0]            chroma_word_rotated;
-  logic [CHROMA_WINDOW*16-1:0] chroma_pair_shifted;
-  logic [15:0]                 chroma_edge_low;
-  logic [15:0]                 chroma_edge_high;
+  // Word rotation, shared by both planes
+  logic [10*16-1:0] chroma_word_rotated;
 
-  // Word rotation
   for (genvar m = 0; m < 10; m++) begin : g_chroma_word
     assign chroma_word_rotated[16*m +: 16] = ({16{chroma_word[0]}} & chroma_rdata[16*m +: 16])
                                            | ({16{chroma_word[1]}} & chroma_rdata[16*((m + 4) % 16) +: 16])
@@ -243,34 +278,45 @@ module bvsp_texture_align (
                                            | ({16{chroma_word[3]}} & chroma_rdata[16*((m + 12) % 16) +: 16]);
   end
 
-  // Pair shift
-  for (genvar m = 0; m < CHROMA_WINDOW; m++) begin : g_chroma_pair
-    assign chroma_pair_shifted[16*m +: 16] = ({16{chroma_pair[0]}} & chroma_word_rotated[16*m +: 16])
-                                           | ({16{chroma_pair[1]}} & chroma_word_rotated[16*(m + 1) +: 16])
-                                           | ({16{chroma_pair[2]}} & chroma_word_rotated[16*(m + 2) +: 16])
-                                           | ({16{chroma_pair[3]}} & chroma_word_rotated[16*(m + 3) +: 16]);
-  end
+  // Pair shift, plane select and clamp
+  // Cb is the low byte of a pair and Cr the high one.
+  for (genvar plane = 0; plane < ROWS; plane++) begin : g_chroma_plane
+    logic [CHROMA_WINDOW*8-1:0] pair_shifted;
+    logic [7:0]                 edge_low;
+    logic [7:0]                 edge_high;
 
-  // Picture edges
-  assign chroma_edge_low  = chroma_rdata[15:0];
-  assign chroma_edge_high = ({16{chroma_edge[0]}} & chroma_rdata[63:48])
-                          | ({16{chroma_edge[1]}} & chroma_rdata[127:112])
-                          | ({16{chroma_edge[2]}} & chroma_rdata[191:176])
-                          | ({16{chroma_edge[3]}} & chroma_rdata[255:240]);
+    always_comb begin
+      pair_shifted = '0;
+      for (int m = 0; m < CHROMA_WINDOW; m++) begin
+        for (int byte_plane = 0; byte_plane < 2; byte_plane++) begin
+          for (int step = 0; step < 4; step++) begin
+            pair_shifted[8*m +: 8] |= {8{chroma_pair_row[plane][4*byte_plane + step]}}
+                                      & chroma_word_rotated[16*(m + step) + 8*byte_plane +: 8];
+          end
+        end
+      end
+    end
 
-  // Clamp and split into Cb and Cr
-  for (genvar i = 0; i < CHROMA_WINDOW; i++) begin : g_chroma_sample
-    logic        interior;
-    logic [15:0] pair;
+    always_comb begin
+      edge_low  = '0;
+      edge_high = '0;
+      for (int byte_plane = 0; byte_plane < 2; byte_plane++) begin
+        edge_low |= {8{source_row[plane][byte_plane]}} & chroma_rdata[8*byte_plane +: 8];
+        for (int word = 0; word < 4; word++) begin
+          edge_high |= {8{chroma_edge_row[plane][4*byte_plane + word]}} & chroma_rdata[64*word + 48 + 8*byte_plane +: 8];
+        end
+      end
+    end
 
-    assign interior = !chroma_left[i] && !chroma_right[i];
+    for (genvar i = 0; i < CHROMA_WINDOW; i++) begin : g_chroma_sample
+      logic interior;
 
-    assign pair = ({16{chroma_left[i]}}  & chroma_edge_low)
-                | ({16{chroma_right[i]}} & chroma_edge_high)
-                | ({16{interior}}        & chroma_pair_shifted[16*i +: 16]);
+      assign interior = !chroma_left[i] && !chroma_right[i];
 
-    assign chroma_aligned[8*i +: 8]                   = pair[7:0];
-    assign chroma_aligned[8*CHROMA_WINDOW + 8*i +: 8] = pair[15:8];
+      assign chroma_aligned[CHROMA_WINDOW*8*plane + 8*i +: 8] = ({8{chroma_left[i]}}  & edge_low)
+                                                              | ({8{chroma_right[i]}} & edge_high)
+                                                              | ({8{interior}}        & pair_shifted[8*i +: 8]);
+    end
   end
 
   // Align registers
@@ -299,6 +345,7 @@ module bvsp_texture_align (
     align_luma_frac    <= select_luma_frac;
     align_chroma_frac  <= select_chroma_frac;
     align_row_pair     <= select_row_pair;
+    align_row          <= select_row;
     align_split        <= select_split;
     align_half         <= select_half;
     align_last         <= select_last;
@@ -307,11 +354,11 @@ module bvsp_texture_align (
 
   // Lane enables
   // A 4x8 sub-block carries samples only in columns 0 to 3 of each row.
-  for (genvar lane = 0; lane < 16; lane++) begin : g_luma_enable
+  for (genvar lane = 0; lane < LUMA_LANES; lane++) begin : g_luma_enable
     assign align_luma_enable[lane] = align_valid && (lane % 8 < 4 || !align_split);
   end
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_chroma_enable
+  for (genvar lane = 0; lane < LUMA_LANES / 2; lane++) begin : g_chroma_enable
     assign align_chroma_enable[lane] = align_valid && (lane % 4 < 2 || !align_split);
   end
 

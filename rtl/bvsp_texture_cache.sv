@@ -2,7 +2,9 @@
 // bvsp_texture_cache.sv : texture request queue, tags, read slots and fills
 // ============================================================================
 
-module bvsp_texture_cache (
+module bvsp_texture_cache #(
+  parameter int LUMA_LANES = 16
+) (
   input  logic                clk,
   input  logic                reset,
   input  logic                scan_enable,
@@ -78,6 +80,7 @@ module bvsp_texture_cache (
   output logic [3:0]          rd_chroma_high,
   output logic [2:0]          rd_chroma_frac,
   output logic [1:0]          rd_row_pair,
+  output logic                rd_row,
   output logic                rd_split,
   output logic                rd_half,
   output logic                rd_last,
@@ -92,6 +95,9 @@ module bvsp_texture_cache (
   localparam int SETS           = 32;
   localparam int FILL_DEPTH     = 4;
   localparam int OUTPUT_REGIONS = 4;
+
+  // A slot reads one row group: a row pair at 16 lanes, one row at 8 lanes.
+  localparam int GROUP_BITS     = LUMA_LANES == 8 ? 3 : 2;
 
   // A line is {set, way} with set = {tile_y[1:0], tile_x[2:0]}. Sets with an
   // even tile_x form parity 0, the others parity 1, so the left and right
@@ -986,48 +992,52 @@ module bvsp_texture_cache (
   // Read slots
   // --------------------------------------------------------------------------
 
-  subblock_t  current;
-  logic       current_active;
-  logic       current_list;
-  logic [1:0] current_row;
-  logic [2:0] credits;
-  logic       credit_held;
+  subblock_t             current;
+  logic                  current_active;
+  logic                  current_list;
+  logic [GROUP_BITS-1:0] current_group;
+  logic [2:0]            credits;
+  logic                  credit_held;
 
-  logic       slot_valid;
-  logic       slot_list;
-  logic [1:0] slot_row;
-  logic       slot_last;
+  logic                  slot_valid;
+  logic                  slot_list;
+  logic [GROUP_BITS-1:0] slot_group;
+  logic [1:0]            slot_row_pair;
+  logic                  slot_row;
+  logic                  slot_last;
 
-  logic       next_valid;
-  logic       next_list;
-  logic [1:0] next_row;
-  logic       next_last;
-  logic       current_bi;
-  logic       current_final_list;
-  logic [1:0] current_final_row;
-  logic       prepared_first_list;
-  logic [1:0] prepared_first_row;
+  logic                  next_valid;
+  logic                  next_list;
+  logic [GROUP_BITS-1:0] next_group;
+  logic                  next_last;
+  logic                  current_bi;
+  logic                  current_final_list;
+  logic [GROUP_BITS-1:0] current_final_group;
+  logic                  prepared_first_list;
+  logic [GROUP_BITS-1:0] prepared_first_group;
 
-  assign credit_held         = prepared.index || credits != 3'd0;
-  assign start               = !current_active && prepared_valid && prepared_present && credit_held;
-  assign current_bi          = &current.use_list;
-  assign current_final_list  = current.use_list[1];
-  assign current_final_row   = current.split ? 2'd3 : {current.index, 1'b1};
-  assign prepared_first_list = !prepared.use_list[0];
-  assign prepared_first_row  = prepared.split ? 2'd0 : {prepared.index, 1'b0};
+  // A 4x8 sub-block covers every row group of the region, an 8x4 sub-block
+  // the half given by its index.
+  assign credit_held          = prepared.index || credits != 3'd0;
+  assign start                = !current_active && prepared_valid && prepared_present && credit_held;
+  assign current_bi           = &current.use_list;
+  assign current_final_list   = current.use_list[1];
+  assign current_final_group  = current.split ? '1 : {current.index, {(GROUP_BITS-1){1'b1}}};
+  assign prepared_first_list  = !prepared.use_list[0];
+  assign prepared_first_group = prepared.split ? '0 : {prepared.index, {(GROUP_BITS-1){1'b0}}};
 
   always_comb begin
     next_valid = 1'b0;
     next_list  = current_list;
-    next_row   = current_row;
+    next_group = current_group;
     next_last  = 1'b0;
     if (current_active) begin
       next_valid = 1'b1;
-      next_last  = current_row == current_final_row && current_list == current_final_list;
+      next_last  = current_group == current_final_group && current_list == current_final_list;
     end else if (start) begin
       next_valid = 1'b1;
       next_list  = prepared_first_list;
-      next_row   = prepared_first_row;
+      next_group = prepared_first_group;
     end
   end
 
@@ -1058,21 +1068,24 @@ module bvsp_texture_cache (
   end
 
   always_ff @(posedge clk) begin
-    slot_list <= next_list;
-    slot_row  <= next_row;
-    slot_last <= next_last;
+    slot_list  <= next_list;
+    slot_group <= next_group;
+    slot_last  <= next_last;
     if (start) begin
       current_list <= &prepared.use_list ? 1'b1 : prepared_first_list;
-      current_row  <= &prepared.use_list ? prepared_first_row : prepared_first_row + 2'd1;
+      current_group <= &prepared.use_list ? prepared_first_group : prepared_first_group + 1'b1;
     end else if (current_active) begin
       if (current_bi && !current_list) begin
         current_list <= 1'b1;
       end else begin
         current_list <= !current.use_list[0];
-        current_row  <= current_row + 2'd1;
+        current_group <= current_group + 1'b1;
       end
     end
   end
+
+  assign slot_row_pair = slot_group[GROUP_BITS-1 -: 2];
+  assign slot_row      = LUMA_LANES == 8 ? slot_group[0] : 1'b0;
 
   logic current_clk;
 
@@ -1091,9 +1104,10 @@ module bvsp_texture_cache (
   // Bank pins and read token
   // --------------------------------------------------------------------------
 
-  // Every read slot uses six of the eight luma banks and three of the four
-  // chroma banks, and no beat finds both of its banks free beside it, so a
-  // beat is taken only in a cycle whose next cycle holds no read slot.
+  // A read slot uses three luma banks of each of its rows and three of the
+  // four chroma banks, so no chroma beat finds both of its banks free beside
+  // it. Beats of both kinds are therefore taken only in a cycle whose next
+  // cycle holds no read slot, at either lane count.
   logic            beat_open;
   list_read_t      slot_read;
   logic [3:0][5:0] luma_column;
@@ -1141,7 +1155,7 @@ module bvsp_texture_cache (
       rd_valid  <= slot_valid;
       for (int b = 0; b < 8; b++) begin
         if (slot_valid) begin
-          luma_ce[b] <= 2'(b) != slot_read.luma_base + 2'd3;
+          luma_ce[b] <= 2'(b) != slot_read.luma_base + 2'd3 && (LUMA_LANES == 16 || 1'(b >> 2) == slot_row);
           luma_we[b] <= 1'b0;
         end else begin
           luma_ce[b] <= luma_accept && luma_beat_index[0] == 1'(b >> 2) && luma_beat_tag[2] == 1'(b >> 1);
@@ -1165,14 +1179,14 @@ module bvsp_texture_cache (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (slot_valid) begin
-        luma_addr[8 * b +: 8] <= {luma_column[b % 4], slot_row};
+        luma_addr[8 * b +: 8] <= {luma_column[b % 4], slot_row_pair};
       end else begin
         luma_addr[8 * b +: 8] <= {luma_beat_tag[6:3], luma_beat_tag[1:0], luma_beat_index[2:1]};
       end
     end
     for (int b = 0; b < 4; b++) begin
       if (slot_valid) begin
-        chroma_addr[8 * b +: 8] <= {chroma_column[b], slot_row};
+        chroma_addr[8 * b +: 8] <= {chroma_column[b], slot_row_pair};
       end else begin
         chroma_addr[8 * b +: 8] <= {chroma_beat_tag[6:3], chroma_beat_tag[1:0], chroma_beat_index[1:0]};
       end
@@ -1224,7 +1238,8 @@ module bvsp_texture_cache (
     rd_chroma_offset <= slot_read.chroma_offset;
     rd_chroma_high   <= slot_read.chroma_high;
     rd_chroma_frac   <= slot_read.chroma_frac;
-    rd_row_pair      <= slot_row;
+    rd_row_pair      <= slot_row_pair;
+    rd_row           <= slot_row;
     rd_split         <= current.split;
     rd_half          <= current.split && current.index;
     rd_last          <= slot_last && current.index;
@@ -1299,13 +1314,13 @@ module bvsp_texture_cache (
   end
 
   logic       partner_due;
-  logic [1:0] partner_row;
+  logic [2:0] partner_group;
 
   always_ff @(posedge clk) begin
-    partner_due <= !reset && rd_valid && rd_bi && !rd_list;
-    partner_row <= rd_row_pair;
+    partner_due   <= !reset && rd_valid && rd_bi && !rd_list;
+    partner_group <= {rd_row_pair, rd_row};
     if (!reset && partner_due) begin
-      assert (rd_valid && rd_list && rd_row_pair == partner_row)
+      assert (rd_valid && rd_list && {rd_row_pair, rd_row} == partner_group)
         else $error("list 0 slot without its list 1 partner");
     end
   end
