@@ -221,11 +221,11 @@ through the specification at both lane counts. Table 3 gives its findings.
        below 53% utilization.
      - high
      - Open. The outline stays as frozen, and the specification gives the
-       utilization that the 8-lane cell area has in it (section 13). A new
-       outline derived at 53% changes the floorplan and is not part of this
-       change.
-     - floorplan and utilization check of the next layout run at 8 lanes
-       (planned)
+       utilization of the 8-lane cell area in it, 49.1% (section 13), and the
+       53% outline at 8 lanes. Deriving it changes the floorplan and is not
+       part of this change.
+     - floorplan check of CI, which fails at 49.1% until the outline is
+       derived again
    * - R3-3
      - At 8 lanes 15 queued bi-predicted 4x8 requests that hit hold a fill
        beat for about 240 cycles, while the interface said that

@@ -315,9 +315,9 @@ probe stage clamps its window, forms the keys of the left and right tiles of
 each list used, and probes the tags. A missing tile is allocated at once as a
 pending line in the pseudo-LRU way that no queued request has pinned, and its
 fill is issued. Every line a queued request needs stays pinned until that
-request has read its last row group. If no way of a set is free, the probe waits.
-Allocation is in queue order, so the head request can always finish, and fills
-overlap the hit work of earlier requests.
+request has read its last row group. If no way of a set is free, the probe
+waits. Allocation is in queue order, so the head request can always finish, and
+fills overlap the hit work of earlier requests.
 
 The head request starts only when all its tiles, for both lists, are present
 and the output buffer holds a region credit for it. Its tiles are the same for
@@ -374,24 +374,24 @@ chroma banks. At 8 lanes a slot enables only the three luma banks of its own
 row, and it reads the same three chroma words as at 16 lanes, so each chroma
 row is read twice, once for Cb and once for Cr.
 
-Aligned luma sample i (0 to 14) of a row is byte ``min(max(off + i, 0), hi)`` of
-the 24 bytes of words wx0 to wx0+2 of that row. Aligned chroma pair i (0 to 6)
-is pair ``min(max(offC + i, 0), hiC)`` of the 12 pairs of words wc0 to wc0+2.
-Tiles outside the picture are never fetched, because the clamped offsets never
-select a word beyond the picture, and the bank words there may hold anything.
-The x offset of the right half of a 4x8 region is already in ``xRef``
-(``xS = xR + 4``). Both rows of a row group share the offsets and limits, so the edge
-replication is the same at both sizes. At 8 lanes the aligner forms the window
-of the slot's row and the chroma window of its plane only. The row is folded
-into the one-hot select of the word rotation and the plane into that of the
-pair shift, both registered with the slot, so the bank data passes the same
-AND-OR stages at both sizes, with eight terms instead of four in the first.
+Aligned luma sample i (0 to 14) of a row is byte ``min(max(off + i, 0), hi)``
+of the 24 bytes of words wx0 to wx0+2 of that row. Aligned chroma pair i
+(0 to 6) is pair ``min(max(offC + i, 0), hiC)`` of the 12 pairs of words wc0
+to wc0+2. Tiles outside the picture are never fetched, because the clamped offsets
+never select a word beyond the picture, and the bank words there may hold
+anything. The x offset of the right half of a 4x8 region is already in ``xRef``
+(``xS = xR + 4``). Both rows of a row group share the offsets and limits, so
+the edge replication is the same at both sizes. At 8 lanes the aligner forms
+the window of the slot's row and the chroma window of its plane only. The row
+is folded into the one-hot select of the word rotation and the plane into that
+of the pair shift, both registered with the slot, so the bank data passes the
+same AND-OR stages at both sizes, with eight terms instead of four in the
+first.
 
 Slots of a sub-block follow its row groups in order. For each row group the
 list 0 slot comes first and, when bi-predicted, the list 1 slot in the very
-next cycle. A
-sub-block with list 1 alone gives list 1 slots only. Sub-block 0 of an 8x4
-region gives k = 0 and 1 and sub-block 1 gives k = 2 and 3, both with
+next cycle. A sub-block with list 1 alone gives list 1 slots only. Sub-block 0
+of an 8x4 region gives k = 0 and 1 and sub-block 1 gives k = 2 and 3, both with
 ``rd_half`` 0. Sub-block 0 of a 4x8 region gives k = 0 to 3 with ``rd_half`` 0
 and sub-block 1 gives k = 0 to 3 with ``rd_half`` 1. At 8 lanes each k is given
 twice, first with ``rd_row`` 0 and then with ``rd_row`` 1. A bi-predicted 8x4
@@ -958,28 +958,54 @@ the two macro rows (2 x 42 um x 267 um).
 12.1 Cells and area
 -------------------
 
-Table 18 gives the planned cells at ``LUMA_LANES`` = 16. They are estimates, to
-be replaced by the first synthesis. Hold buffers are added after synthesis and
-are not counted in the synthesized total.
+Table 18 gives the synthesized cells of each part at both lane counts, beside
+the plan's estimate at 16 lanes. The parts were counted in a second synthesis
+of commit bf1ecf9 with the flow's libraries, settings and commands, in which
+every unit keeps its module boundary (``read_slang --keep-hierarchy`` and the
+``keep_hierarchy`` attribute on each unit, with the wrappers flattened into
+their units), read with ``stat -top bvsp``. Optimization does not cross the
+unit boundaries there, so that synthesis counts 9% (16 lanes) and 8% (8 lanes)
+more cells than the flow's flat synthesis, whose totals are given in the last
+rows. The shares are those of the hierarchical count. Hold buffers are added
+after synthesis and are not counted.
 
-.. table:: Table 18  Cell budget
+.. table:: Table 18  Cells by part
 
-   =============================================================  ===============
-   part                                                           cells
-   =============================================================  ===============
-   luma and chroma lanes                                          10,000
-   aligners, averaging, output buffer                             6,000
-   texture tags, probe, queue, lookup and fills                   11,000
-   depth tags, depth path, table                                  5,000
-   memory test, collars, scan bypass                              8,000
-   registers, AXI master, intake, pipeline                        7,000
-   synthesized total                                              47,000
-   hold buffers at macro inputs and on shift paths                up to 8,000
-   =============================================================  ===============
+   ================================================  ===========  ===============  ===============
+   part                                              plan, 16     16 lanes         8 lanes
+   ================================================  ===========  ===============  ===============
+   luma and chroma lanes                             10,000       23,696 (27%)     11,848 (16%)
+   aligner, averaging, output buffer                 6,000        17,255 (20%)     13,222 (18%)
+   texture tags, probe, queue, lookup and fills      11,000       20,350 (23%)     20,412 (28%)
+   depth tags, depth path, table, texture address    5,000        10,329 (12%)     10,286 (14%)
+   memory test, collars, scan bypass                 8,000        7,876 (9%)       7,876 (11%)
+   registers, AXI master, intake, top level          7,000        8,706 (10%)      8,608 (12%)
+   sum of the parts, hierarchical synthesis          47,000       88,212           72,252
+   synthesized total, flow                           47,000       80,674           67,050
+   synthesized cell area, flow                                    11,275 um2       9,563 um2
+   hold buffers at macro inputs and on shift paths   up to 8,000
+   ================================================  ===========  ===============  ===============
 
-At 8 lanes the lanes take about 5,000 cells, which brings the synthesized total
-to about 42,000. The hold buffers raise the utilization from 53% to about 55%
-at 0.1 um2 a buffer. The sign-off cell limit is 100,000.
+Eight lanes save 13,624 cells in the flow's count. The lanes halve (11,848
+cells), the aligner and the averaging stage lose 4,033 cells between them, and
+the output buffer gains its 96-bit assembly register. The texture cache gains a
+bit of slot count and the row select of its bank enables, and the other parts
+differ only by the synthesis' own variation, by up to 80 cells.
+
+The count at 8 lanes is the nearer of the two to the 50,000-cell estimate, so
+``LUMA_LANES`` is 8. It is still 34% over the estimate, and the planned size is
+corrected to about 67,000 synthesized cells at 8 lanes. Against the plan at 8
+lanes (42,000 cells, with 5,000 in the lanes), four parts carry the difference.
+The texture cache (9,400 more) holds its 128 tags, the valid, pending and pinned
+state of every line, the 16-entry request queue and the read preparation in
+flops, about 5,000 of them. The aligner, averaging and output buffer (7,200
+more) are led by the output buffer, whose 16 beats of 192 bits are 3,072 flops
+with a 16-way read multiplexer, about 6,500 cells alone. The lanes (6,800 more)
+take 1,040 cells a luma lane and 880 a chroma lane, with 67 and 61 flops of
+pipeline and carry-save trees of 16 and 11 operands, against about 420 a lane in
+the plan. The depth path (5,300 more) holds its 64 tags in flops (1,323 flops in
+the depth cache) beside the split logic. Hold buffers add about 3,000 cells
+(3,042 in run r003 at 16 lanes), and the sign-off cell limit is 100,000.
 
 12.2 Throughput
 ---------------
@@ -1107,20 +1133,22 @@ multicycle path. SLVT cells are at most 25% of all cells.
 ===================
 
 Table 22 gives the figures of the CI flow run r002 (in runs/, on
-commit af45b70) and of the first pass to GDS, run r003 (commit a6d4f27).
-Synthesized cell counts come from Yosys on the SS libraries, before scan and
-hold repair. The clock figures of run r003 rest on global-routing estimates
-and on the typical-only macro model, so they are estimates.
+commit af45b70) and of the first pass to GDS, run r003 (commit a6d4f27), both
+at 16 lanes. The synthesized rows instead come from the flow's synthesis of
+commit bf1ecf9 at 8 lanes, with the count at 16 lanes beside them. Synthesized
+cell counts come from Yosys on the SS libraries, before scan and hold repair.
+The clock figures of run r003 rest on global-routing estimates and on the
+typical-only macro model, so they are estimates.
 
 .. table:: Table 22  Measured figures
 
    =======================================  ==========================================
    figure                                   value
    =======================================  ==========================================
-   synthesized cells, all                   80,728 (74,965 without buffers and ties)
-   synthesized flops, clock gates           15,786 and 397
-   synthesized cell area                    11,276 um2, plus 11,696 um2 of macros (Liberty)
-   ``LUMA_LANES``                           16 (8 is not built yet, see below)
+   synthesized cells, all                   67,050 (62,206 without buffers), 80,674 at 16 lanes
+   synthesized flops, clock gates           14,679 and 374, 15,786 and 397 at 16 lanes
+   synthesized cell area                    9,563 um2 (11,275 um2 at 16 lanes), plus 11,696 um2 of macros (Liberty)
+   ``LUMA_LANES``                           8 (16 builds and passes the bench)
    outline at 53% (width x height)          296.028 um x 147.960 um core, frozen
    scan chains                              8 chains of 1,973 flops
    hold buffers added                       3,042 (2,419 after the tree, 623 at global routing)
@@ -1129,10 +1157,19 @@ and on the typical-only macro model, so they are estimates.
    clock skew at SS, FF, TT                 88.2, 61.1 and 65.1 ps
    =======================================  ==========================================
 
-The synthesized count at 16 lanes is 61% over the 50,000-cell estimate. The
-lanes, aligner, averaging and output buffer take about 28,000 cells, the
-texture cache about 14,200 and the depth path about 11,400, each above its
-share in table 18. Eight lanes would save about 9,700 cells, which brings the
-count nearer the estimate, but the aligner and the read-slot sequence of the
-texture cache are written for 16 lanes only, so the count at 8 lanes has not
-been measured. The choice of ``LUMA_LANES`` therefore stays open.
+The synthesized count is 67,050 cells at 8 lanes and 80,674 at 16, 34% and 61%
+over the 50,000-cell estimate. The 16-lane count was 80,728 before the 8-lane
+datapath was added (commit 7f304fb, the same flow), with the same 15,786 flops
+and 397 clock gates, so the change leaves the 16-lane design as it was but for
+the synthesis' own variation. Eight lanes come nearer, so ``LUMA_LANES`` is 8
+in the flow configuration and in the RTL default, and section 12.1 gives the
+corrected planned size and the parts that carry the difference. The
+workload run measures 45.45 bi-predicted regions a microsecond on hits at 8
+lanes and 90.91 at 16, against the limit of 23.33 (bench of commit bf1ecf9).
+
+The outline of table 15 was derived from the cell area at 16 lanes and is
+frozen. The 9,563 um2 of cells at 8 lanes and the 11,938 um2 of macro footprint
+fill 49.1% of it instead of 53%, outside the 1% that the floorplan check of CI
+allows. A 53% outline at 8 lanes has 40,568 um2 of core, about 284.9 um x
+142.4 um at 2:1. Whether the outline is derived again is left open (design
+review, R3-2). The physical figures of table 22 are those of runs at 16 lanes.

@@ -4,7 +4,7 @@
 
 // Luma lanes of the top when no parameter is given, 8 or 16
 `ifndef BVSP_LUMA_LANES
-`define BVSP_LUMA_LANES 16
+`define BVSP_LUMA_LANES 8
 `endif
 
 module bvsp #(
