@@ -24,8 +24,8 @@ export ROUTE_CORES      ?= 12
 # ------------------------------------------------------------------------------
 
 export CORE_UTILIZATION ?= 0.53
-export CORE_WIDTH_UM    ?= 296.028
-export CORE_HEIGHT_UM   ?= 147.96
+export CORE_WIDTH_UM    ?= 286.74
+export CORE_HEIGHT_UM   ?= 141.48
 export ASPECT_RATIO     ?= 0.5
 export DIE_MARGIN_UM    ?= 1.08
 export PIN_CHANNEL_UM   ?= 14

@@ -321,24 +321,6 @@ sources.VSS = [
   ["M9", 237.500, 125.800], ["M9", 237.500, 127.400], ["M9", 237.500, 129.000], ["M9", 237.500, 130.600], ["M9", 237.500, 132.200],
   ["M9", 242.500, 117.800], ["M9", 242.500, 119.400], ["M9", 242.500, 121.000], ["M9", 242.500, 122.600], ["M9", 242.500, 124.200],
   ["M9", 242.500, 125.800], ["M9", 242.500, 127.400], ["M9", 242.500, 129.000], ["M9", 242.500, 130.600], ["M9", 242.500, 132.200],
-  ["M9", 282.500, 17.800], ["M9", 282.500, 19.400], ["M9", 282.500, 21.000], ["M9", 282.500, 22.600], ["M9", 282.500, 24.200],
-  ["M9", 282.500, 25.800], ["M9", 282.500, 27.400], ["M9", 282.500, 29.000], ["M9", 282.500, 30.600], ["M9", 282.500, 32.200],
-  ["M9", 287.500, 17.800], ["M9", 287.500, 19.400], ["M9", 287.500, 21.000], ["M9", 287.500, 22.600], ["M9", 287.500, 24.200],
-  ["M9", 287.500, 25.800], ["M9", 287.500, 27.400], ["M9", 287.500, 29.000], ["M9", 287.500, 30.600], ["M9", 287.500, 32.200],
-  ["M9", 292.500, 17.800], ["M9", 292.500, 19.400], ["M9", 292.500, 21.000], ["M9", 292.500, 22.600], ["M9", 292.500, 24.200],
-  ["M9", 292.500, 25.800], ["M9", 292.500, 27.400], ["M9", 292.500, 29.000], ["M9", 292.500, 30.600], ["M9", 292.500, 32.200],
-  ["M9", 282.500, 67.800], ["M9", 282.500, 69.400], ["M9", 282.500, 71.000], ["M9", 282.500, 72.600], ["M9", 282.500, 74.200],
-  ["M9", 282.500, 75.800], ["M9", 282.500, 77.400], ["M9", 282.500, 79.000], ["M9", 282.500, 80.600], ["M9", 282.500, 82.200],
-  ["M9", 287.500, 67.800], ["M9", 287.500, 69.400], ["M9", 287.500, 71.000], ["M9", 287.500, 72.600], ["M9", 287.500, 74.200],
-  ["M9", 287.500, 75.800], ["M9", 287.500, 77.400], ["M9", 287.500, 79.000], ["M9", 287.500, 80.600], ["M9", 287.500, 82.200],
-  ["M9", 292.500, 67.800], ["M9", 292.500, 69.400], ["M9", 292.500, 71.000], ["M9", 292.500, 72.600], ["M9", 292.500, 74.200],
-  ["M9", 292.500, 75.800], ["M9", 292.500, 77.400], ["M9", 292.500, 79.000], ["M9", 292.500, 80.600], ["M9", 292.500, 82.200],
-  ["M9", 282.500, 117.800], ["M9", 282.500, 119.400], ["M9", 282.500, 121.000], ["M9", 282.500, 122.600], ["M9", 282.500, 124.200],
-  ["M9", 282.500, 125.800], ["M9", 282.500, 127.400], ["M9", 282.500, 129.000], ["M9", 282.500, 130.600], ["M9", 282.500, 132.200],
-  ["M9", 287.500, 117.800], ["M9", 287.500, 119.400], ["M9", 287.500, 121.000], ["M9", 287.500, 122.600], ["M9", 287.500, 124.200],
-  ["M9", 287.500, 125.800], ["M9", 287.500, 127.400], ["M9", 287.500, 129.000], ["M9", 287.500, 130.600], ["M9", 287.500, 132.200],
-  ["M9", 292.500, 117.800], ["M9", 292.500, 119.400], ["M9", 292.500, 121.000], ["M9", 292.500, 122.600], ["M9", 292.500, 124.200],
-  ["M9", 292.500, 125.800], ["M9", 292.500, 127.400], ["M9", 292.500, 129.000], ["M9", 292.500, 130.600], ["M9", 292.500, 132.200],
 ]
 # end of the sources
 
