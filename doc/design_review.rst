@@ -220,12 +220,10 @@ through the specification at both lane counts. Table 3 gives its findings.
      - At 8 lanes the outline frozen from the 16-lane cell area starts well
        below 53% utilization.
      - high
-     - Open. The outline stays as frozen, and the specification gives the
-       utilization of the 8-lane cell area in it, 49.1% (section 13), and the
-       53% outline at 8 lanes. Deriving it changes the floorplan and is not
-       part of this change.
-     - floorplan check of CI, which fails at 49.1% until the outline is
-       derived again
+     - The outline is derived again from the 8-lane cell area at 53% and
+       frozen with the choice of 8 lanes: 286.740 um x 141.480 um of core
+       (section 10).
+     - floorplan check of CI (53.0% synthesized utilization)
    * - R3-3
      - At 8 lanes 15 queued bi-predicted 4x8 requests that hit hold a fill
        beat for about 240 cycles, while the interface said that

@@ -224,9 +224,8 @@ There are ``LUMA_LANES / 2`` chroma lanes. The value is chosen after synthesis
 so that the synthesized cell count comes nearest 50,000 (section 13), and any
 other value stops elaboration. The top takes its default from the define
 ``BVSP_LUMA_LANES``, which simulation can set, and synthesis sets the parameter
-from the flow configuration. The outline of section 10 was derived from the
-cell area at 16 lanes and stays frozen, and section 13 gives the utilization
-that the chosen size has in it.
+from the flow configuration. The outline of section 10 is derived from the
+cell area at the chosen size.
 
 3.1 Fixed chain
 ---------------
@@ -799,8 +798,8 @@ freeze from a starting utilization of 53%. The core area is
 
 ``core area = (synthesized cell area + 17 x 702.2 um2) / 0.53``.
 
-The synthesized cell area of 11,275.5 um2 and the 11,938.1 um2 of the macros
-give 43,799 um2. The core height is the row count nearest the 2:1 height that
+At ``LUMA_LANES`` = 8 the synthesized cell area of 9,563.2 um2 and the
+11,938.1 um2 of the macros give 40,568 um2. The core height is the row count nearest the 2:1 height that
 keeps the read-data pins of both macro rows on M4 tracks, and the width then
 restores the area. Table 15 gives the outline, which ``flow/config.mk`` holds
 fixed from RTL freeze on.
@@ -810,10 +809,10 @@ fixed from RTL freeze on.
    ==========================  ==================================
    item                        value
    ==========================  ==================================
-   core                        296.028 um x 147.960 um (548 rows)
+   core                        286.740 um x 141.480 um (524 rows)
    core origin in the die      1.08 um, 1.08 um
-   die                         298.188 um x 150.120 um
-   width to height             2.0007
+   die                         288.900 um x 143.640 um (41,497 um2)
+   width to height             2.0267
    utilization, synthesized    53.0%
    ==========================  ==================================
 
@@ -833,9 +832,9 @@ holds both collars. Table 16 gives their order from west to east.
    =====  =================================================================================
 
 A pair with its channel is 2 x 16.72 + 14 = 47.4 um wide. The south row leaves
-a service gap from x = 96.0 um to 202.2 um around the edge middle at 149.1 um,
+a service gap from x = 96.0 um to 192.9 um around the edge middle at 144.5 um,
 and no macro lies under the clock entry. The north row leaves the AXI gap from
-x = 79.3 um to 154.7 um. The middle band is 148.0 - 2 x 42.0 = 64.0 um tall.
+x = 79.3 um to 145.4 um. The middle band is 141.5 - 2 x 42.0 = 57.5 um tall.
 It holds the intake and depth path in the west, the texture address unit
 beside the table, the tags in the centre, and the aligners, filters and output
 buffer in the east, beside the texture banks and the east edge.
@@ -849,10 +848,10 @@ pins sit on the south edge. Table 17 gives the signal pins of each edge.
    =====  ====  ===========  =======================================
    edge   pins  edge length  ports
    =====  ====  ===========  =======================================
-   west   66    148 um       ``cmd_*``
-   north  184   296 um       ``m_axi_*``
-   east   195   148 um       ``pred_*``
-   south  102   296 um       clock, reset, register and test ports
+   west   66    141 um       ``cmd_*``
+   north  184   287 um       ``m_axi_*``
+   east   195   141 um       ``pred_*``
+   south  102   287 um       clock, reset, register and test ports
    =====  ====  ===========  =======================================
 
 Signals use M1 to M7. The clock tree is built from the single entry point to
@@ -1149,7 +1148,7 @@ typical-only macro model, so they are estimates.
    synthesized flops, clock gates           14,679 and 374, 15,786 and 397 at 16 lanes
    synthesized cell area                    9,563 um2 (11,275 um2 at 16 lanes), plus 11,696 um2 of macros (Liberty)
    ``LUMA_LANES``                           8 (16 builds and passes the bench)
-   outline at 53% (width x height)          296.028 um x 147.960 um core, frozen
+   outline at 53% (width x height)          286.740 um x 141.480 um core, frozen at 8 lanes
    scan chains                              8 chains of 1,973 flops
    hold buffers added                       3,042 (2,419 after the tree, 623 at global routing)
    standard cells after global routing      87,301, SLVT 10.62%
@@ -1167,9 +1166,8 @@ corrected planned size and the parts that carry the difference. The
 workload run measures 45.45 bi-predicted regions a microsecond on hits at 8
 lanes and 90.91 at 16, against the limit of 23.33 (bench of commit bf1ecf9).
 
-The outline of table 15 was derived from the cell area at 16 lanes and is
-frozen. The 9,563 um2 of cells at 8 lanes and the 11,938 um2 of macro footprint
-fill 49.1% of it instead of 53%, outside the 1% that the floorplan check of CI
-allows. A 53% outline at 8 lanes has 40,568 um2 of core, about 284.9 um x
-142.4 um at 2:1. Whether the outline is derived again is left open (design
-review, R3-2). The physical figures of table 22 are those of runs at 16 lanes.
+The outline of table 15 is derived again from the cell area at 8 lanes and
+frozen with the choice. The 16-lane outline (296.028 um x 147.960 um of core,
+44,764 um2 of die) is the ceiling that the limits of the specification set on
+the die area. The physical figures of table 22 are those of runs at 16 lanes
+until the first layout run at 8 lanes replaces them.
