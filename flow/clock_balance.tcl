@@ -264,6 +264,149 @@ if {[llength $small_leaves]} {
     remove_buffers {*}[lmap inst $small_leaves {get_cells [$inst getName]}]
 }
 
+# ------------------------------------------------------------------------------
+# Clock gate leaves
+# ------------------------------------------------------------------------------
+
+# The builder clusters sinks by count, but a clock gate's CLK pin takes about
+# 2.3 fF against a register's 0.5, so one BUFx16f with 16 gates over 85 um
+# read 77.1 ps of slew at TT after extraction against the limit of 60 (run
+# r009, 63.2 ps on the estimate). Extraction read up to 1.26 times the TT
+# estimate of this stage on the gates of run r009, and a limit of 50 ps at SS
+# leaves them under 45 ps at TT here. A leaf that drives clock gates is
+# therefore cut in halves by location while a gate on it reads more than
+# 50 ps at SS on the estimate, and the second half goes to a copy of the leaf
+# buffer beside it on the same trunk net. Placed at the middle of its half instead,
+# the copies lengthened the trunk wires and made the far leaves up to 20 ps
+# later at SS. A macro's clock buffer moves with its collar's gate, so that
+# the two stay on one leaf.
+set leaf_slew_limit_ps 50
+set leaf_rounds        3
+set leaf_count         0
+
+set macro_buffer_gate [dict create]
+foreach leaf $macro_leaves {
+    lassign $leaf clock_pin gate_pin
+    set buffer [balance_driver [$clock_pin getNet]]
+    if {$buffer ne ""} {
+        dict set macro_buffer_gate [[$buffer getInst] getName] [[$gate_pin getInst] getName]
+    }
+}
+
+proc leaf_worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin  [sta::find_pin [$iterm getName]]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set worst [expr {max($worst, $slew * [sta::time_ui_sta 1.0] / 1e-12)}]
+    }
+    return $worst
+}
+
+proc gate_leaves {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [balance_driver $net]
+        if {$driver eq "" || ![balance_is_clock_buffer [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend leaves $net
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+set leaf_worst_before 0.0
+for {set round 0} {$round < $leaf_rounds} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    foreach net [gate_leaves] {
+        set worst [leaf_worst_slew $net]
+        if {$round == 0} {
+            set leaf_worst_before [expr {max($leaf_worst_before, $worst)}]
+        }
+        if {$worst > $leaf_slew_limit_ps} {
+            lappend over $net
+        }
+    }
+    if {![llength $over]} {
+        break
+    }
+    foreach net $over {
+        set driver [[balance_driver $net] getInst]
+
+        # units that move together
+        set partners [dict create]
+        set units    {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set name [[$iterm getInst] getName]
+            if {[dict exists $macro_buffer_gate $name]} {
+                set gate [$balance_block findInst [dict get $macro_buffer_gate $name]]
+                if {[[$gate findITerm CLK] getNet] eq $net} {
+                    dict lappend partners [$gate getName] $iterm
+                    continue
+                }
+            }
+            lappend units $iterm
+        }
+        if {[llength $units] < 2} {
+            continue
+        }
+        set points {}
+        foreach iterm $units {
+            set members [list $iterm]
+            set name    [[$iterm getInst] getName]
+            if {[dict exists $partners $name]} {
+                lappend members {*}[dict get $partners $name]
+            }
+            set box [[$iterm getInst] getBBox]
+            lappend points [list $members [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set xs     [lmap point $points {lindex $point 1}]
+        set ys     [lmap point $points {lindex $point 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis   [expr {$width >= $height ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $points]
+        set moved  [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+        incr leaf_count
+        set copy [odb::dbInst_create $balance_block [$driver getMaster] clock_leaf_$leaf_count]
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        set copy_net [odb::dbNet_create $balance_block clock_leaf_net_$leaf_count]
+        $copy_net setSigType CLOCK
+        [$copy findITerm Y] connect $copy_net
+        foreach point $moved {
+            foreach iterm [lindex $point 0] {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+    }
+}
+estimate_parasitics -placement
+set leaf_worst_after 0.0
+foreach net [gate_leaves] {
+    set leaf_worst_after [expr {max($leaf_worst_after, [leaf_worst_slew $net])}]
+}
+puts [format "clock balance: gate leaves split: %d, worst clock gate slew on them at SS %.1f ps, then %.1f ps" \
+    $leaf_count $leaf_worst_before $leaf_worst_after]
+
 set measured [balance_measure]
 balance_table "without builder delays" $measured
 
@@ -278,7 +421,7 @@ proc balance_legalize {} {
     global balance_block resized_gates
     set locked {}
     foreach inst [$balance_block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [string match clock_balance_* [$inst getName]]
+        if {[$inst getPlacementStatus] ne "PLACED" || [regexp {^clock_(balance|leaf)_} [$inst getName]]
             || [$inst getName] in $resized_gates} {
             continue
         }
@@ -356,10 +499,14 @@ puts "clock balance: gates kept at their size and place: [llength $kept_gates]"
 # are estimated again, and the new buffers are moved onto the trunk nets
 # only after every insertion for the same reason. The latest gates are fed
 # first, and each trunk net feeds at most four, because 35 feeds on the four
-# trunk nets made their far ends 60 ps later.
+# trunk nets made their far ends 60 ps later. A gate more than 80 um from
+# the trunk buffer is left on its leaf, because the buffer beside the trunk
+# drove a gate 113 um away with 71 ps of clock slew at SS, against 36 ps at
+# 68 um.
 estimate_parasitics -placement
 set taps {}
 set feeds_per_trunk 4
+set feed_reach [expr {80 * [$balance_block getDbUnitsPerMicron]}]
 set trunk_feeds [dict create]
 foreach entry [lsort -real -decreasing -index 1 $late_gates] {
     set inst      [lindex $entry 0]
@@ -372,6 +519,11 @@ foreach entry [lsort -real -decreasing -index 1 $late_gates] {
     set trunk     [balance_driver $trunk_net]
     if {$trunk eq "" || [dict exists $trunk_feeds $trunk_net]
         && [dict get $trunk_feeds $trunk_net] >= $feeds_per_trunk} {
+        continue
+    }
+    lassign [[$trunk getInst] getLocation] trunk_x trunk_y
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($gate_x - $trunk_x) + abs($gate_y - $trunk_y) > $feed_reach} {
         continue
     }
     dict incr trunk_feeds $trunk_net
@@ -498,3 +650,18 @@ puts "clock balance: delay cells added: $added_first, then $added_second"
 
 set measured [balance_measure]
 balance_table "after" $measured
+
+set gate_slew_worst 0.0
+set gate_slew_pin   ""
+foreach inst [$balance_block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin  [sta::find_pin "[$inst getName]/CLK"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) * [sta::time_ui_sta 1.0] / 1e-12}]
+    if {$slew > $gate_slew_worst} {
+        set gate_slew_worst $slew
+        set gate_slew_pin   [$inst getName]/CLK
+    }
+}
+puts [format "clock balance: worst clock gate CLK slew at SS %.1f ps (%s)" $gate_slew_worst $gate_slew_pin]

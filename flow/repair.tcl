@@ -48,6 +48,64 @@ if {[regexp -all {set_case_analysis} $sdc_text] != [llength $case_values] / 3} {
 foreach {line value port} $case_values {
     unset_case_analysis [get_ports $port]
 }
+
+# The resizer splits the loads of a net over the fanout limit by halving
+# their box, and only where the box is more than 1 um wide and high, so a net
+# whose loads stand in one column keeps them all. The three nets over the
+# limit in run r009 fed collar test multiplexers in a column beside the macro
+# pins (33 to 54 loads within 0.94 um of width). Such nets are cut here along
+# the column into groups within the limit, each behind a buffer at its
+# middle, which the repair then sizes.
+set fanout_limit   32
+set line_width     [$block getDbUnitsPerMicron]
+set line_buffers   0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    set loads   {}
+    set driver  ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {[llength $loads] <= $fanout_limit
+        || ($driver ne "" && [sta::pin_sim_logic_value [sta::find_pin [$driver getName]]] in {0 1})} {
+        continue
+    }
+    set points [lmap iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm $x $y
+    }]
+    set xs     [lmap point $points {lindex $point 1}]
+    set ys     [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width > $line_width && $height > $line_width} {
+        continue
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set groups [expr {([llength $sorted] + $fanout_limit - 1) / $fanout_limit}]
+    set size   [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+        set group [lrange $sorted $start [expr {$start + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group] / double($line_width)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group] / double($line_width)}]
+        incr line_buffers
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L \
+            -load_pins [lmap point $group {sta::find_pin [[lindex $point 0] getName]}] \
+            -location [list $x $y] \
+            -buffer_name fanout_line_$line_buffers \
+            -net_name fanout_line_net_$line_buffers
+    }
+    puts "fanout in a line: [$net getName], [llength $loads] loads in $groups groups"
+}
+puts "fanout in a line: buffers inserted: $line_buffers"
+
 repair_design -slew_margin 10 -cap_margin 10
 foreach {line value port} $case_values {
     set_case_analysis $value [get_ports $port]
