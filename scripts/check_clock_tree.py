@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_clock_tree.py : clock insertion, skew and SLVT share in every mode
+# check_clock_tree.py : clock insertion, skew, gate slew and SLVT share
 # ==============================================================================
 
 import argparse
@@ -20,6 +20,8 @@ SESSION_SCRIPT = ROOT / "scripts" / "check_clock_tree.tcl"
 MAX_INSERTION_PS = 350.0
 MAX_SKEW_PS = 80.0
 MAX_SLVT_PCT = 25.0
+MAX_GATE_SLEW_PS = 60.0
+GATE_SLEW_CORNER = "typical"
 
 MODES = ["func", "mbist", "shift"]
 CORNERS = ["slow", "fast", "typical"]
@@ -41,16 +43,17 @@ FIELDS = {
     "unclocked_pin": 2,
     "unannotated_clock_nets": 1,
     "cells": 7,
+    "gate_slew": 3,
     "end": 0,
 }
 REQUIRED = ["session", "sinks", "latest", "earliest", "skew", "tree", "stopped_gates", "fall_estimates",
-            "unclocked", "unannotated_clock_nets", "entry", "cells", "end"]
+            "unclocked", "unannotated_clock_nets", "entry", "cells", "gate_slew", "end"]
 
 # ------------------------------------------------------------------------------
 # Options
 # ------------------------------------------------------------------------------
 
-parser = argparse.ArgumentParser(description="Clock insertion, skew and SLVT share of a database with a built tree.")
+parser = argparse.ArgumentParser(description="Clock insertion, skew, clock gate slew and SLVT share of a database with a built tree.")
 parser.add_argument("database", nargs="?", default="build/bvsp/final/bvsp.odb")
 parser.add_argument("--out", required=True, help="folder for the session logs and results")
 parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
@@ -62,13 +65,16 @@ parser.add_argument("--parasitics", default="auto", choices=["auto", "global_rou
 parser.add_argument("--max-insertion-ps", type=float, default=MAX_INSERTION_PS)
 parser.add_argument("--max-skew-ps", type=float, default=MAX_SKEW_PS)
 parser.add_argument("--max-slvt-pct", type=float, default=MAX_SLVT_PCT)
+parser.add_argument("--max-gate-slew-ps", type=float, default=MAX_GATE_SLEW_PS,
+                    help=f"clock gate CLK pin slew, judged at the {GATE_SLEW_CORNER} corner")
 parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
 options = parser.parse_args()
 
 # The limits may be tightened, never relaxed.
 for value, limit, name in [(options.max_insertion_ps, MAX_INSERTION_PS, "--max-insertion-ps"),
                            (options.max_skew_ps, MAX_SKEW_PS, "--max-skew-ps"),
-                           (options.max_slvt_pct, MAX_SLVT_PCT, "--max-slvt-pct")]:
+                           (options.max_slvt_pct, MAX_SLVT_PCT, "--max-slvt-pct"),
+                           (options.max_gate_slew_ps, MAX_GATE_SLEW_PS, "--max-gate-slew-ps")]:
     if value > limit:
         parser.error(f"{name} {value:g} is above the specification's {limit:g}")
 
@@ -148,6 +154,8 @@ def parse(mode, corner, result_file):
                 found[key] = float(values[0])
             elif key == "skew":
                 found[key] = (float(values[0]), float(values[1]))
+            elif key == "gate_slew":
+                found[key] = (float(values[0]), values[1], int(values[2]))
             elif key == "session":
                 found[key] = values
             elif key == "end":
@@ -182,11 +190,11 @@ for mode, corner, status, result_file, log_file in sessions:
     if status != 0:
         tail = log_file.read_text(errors="replace").splitlines()[-5:]
         fail(f"{label}: openroad ended with {status}, see {log_file}: " + " | ".join(tail))
-        rows.append([mode, corner, "-", "-", "-", "-", "-", "-", "-", "-", "-", "-", "FAIL"])
+        rows.append([mode, corner, "-", "-", "-", "-", "-", "-", "-", "-", "-", "-", "-", "FAIL"])
         continue
     found = parse(mode, corner, result_file)
     if found is None or any(key not in found for key in REQUIRED):
-        rows.append([mode, corner, "-", "-", "-", "-", "-", "-", "-", "-", "-", "-", "FAIL"])
+        rows.append([mode, corner, "-", "-", "-", "-", "-", "-", "-", "-", "-", "-", "-", "FAIL"])
         continue
     results[label] = found
     before = len(failures)
@@ -212,10 +220,16 @@ for mode, corner, status, result_file, log_file in sessions:
         fail(f"{label}: {unclocked} sinks without clk: {pins}")
     if found.get("unannotated_clock_nets", [0])[0]:
         fail(f"{label}: {found['unannotated_clock_nets'][0]} clock nets have no parasitics in the SPEF")
+    gate_slew, gate_slew_pin, gate_slew_measured = found["gate_slew"]
+    gates = found["sinks"].get("clock_gate", [0])[0]
+    if gate_slew_measured != gates:
+        fail(f"{label}: {gates - gate_slew_measured} of {gates} clock gate CLK pins have no slew")
+    if corner == GATE_SLEW_CORNER and gate_slew > options.max_gate_slew_ps:
+        fail(f"{label}: clock gate CLK slew {gate_slew:.1f} ps at {gate_slew_pin} is over {options.max_gate_slew_ps:g} ps")
     parasitics = found["session"][2]
     estimates = found.get("fall_estimates", [0])[0]
     rows.append([mode, corner, parasitics, str(sinks), str(clocked), str(estimates), str(stopped), str(unclocked),
-                 f"{found['entry']:.1f}", f"{latest:.1f}", f"{earliest:.1f}", f"{skew:.1f}", "PASS" if len(failures) == before else "FAIL"])
+                 f"{found['entry']:.1f}", f"{latest:.1f}", f"{earliest:.1f}", f"{skew:.1f}", f"{gate_slew:.1f}", "PASS" if len(failures) == before else "FAIL"])
 
 # The same database must show the same sinks and cells in every session.
 signatures = {label: (tuple(tuple(found["sinks"].get(name, [0])[:1]) for name in CLASSES),
@@ -230,6 +244,7 @@ if len(set(signatures.values())) > 1:
 
 print(f"Clock tree of {database}")
 print(f"Limits: insertion {options.max_insertion_ps:g} ps, skew {options.max_skew_ps:g} ps, "
+      f"clock gate CLK slew {options.max_gate_slew_ps:g} ps at {GATE_SLEW_CORNER}, "
       f"SLVT {options.max_slvt_pct:g}% of standard cells")
 print("Arrivals are late (max) rise arrivals at the sink pins, from the clock edge at clk with the")
 print("constraints' driving cell, 5% derate and propagated clocks. Entry is the arrival at the")
@@ -237,9 +252,10 @@ print("first cells after clk. Skew is the larger of the late and the early sprea
 print("Stopped sinks sit behind a clock gate that the mode holds off.")
 print("From_fall sinks sit behind a gate that the mode holds on, where OpenSTA passes no rising")
 print("edge; their arrival below that gate is taken from the falling edge.")
+print("Gate_slew is the worst rise or fall slew at a clock gate CLK pin.")
 print()
 header = ["mode", "corner", "parasitics", "sinks", "clocked", "from_fall", "stopped", "unclocked",
-          "entry_ps", "insertion_ps", "earliest_ps", "skew_ps", "result"]
+          "entry_ps", "insertion_ps", "earliest_ps", "skew_ps", "gate_slew_ps", "result"]
 widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
 for row in [header] + rows:
     print("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())

@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_clock_tree.tcl : clock sink arrivals and cell flavors, one session
+# check_clock_tree.tcl : clock arrivals, gate slew and cell flavors, one session
 # ==============================================================================
 
 set root   [file dirname [file dirname [file normalize [info script]]]]
@@ -347,6 +347,28 @@ if {[llength $late]} {
     lappend lines [list skew [format %.1f [expr {[lindex $late end 0] - [lindex $late 0 0]}]] \
                        [format %.1f [expr {[lindex $early end 0] - [lindex $early 0 0]}]]]
 }
+# Clock gate CLK pins are held to the clock slew limit like register clock
+# pins, although sign-off judges only the registers.
+set gate_slew_worst    -1.0
+set gate_slew_pin      -
+set gate_slew_measured 0
+foreach pin $sinks {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set slews [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    if {![finite [lindex $slews 0]] || ![finite [lindex $slews 1]]} {
+        continue
+    }
+    incr gate_slew_measured
+    set slew [expr {[tcl::mathfunc::max {*}$slews] * $ps_per_unit}]
+    if {$slew > $gate_slew_worst} {
+        set gate_slew_worst $slew
+        set gate_slew_pin   [get_full_name $pin]
+    }
+}
+lappend lines [list gate_slew [format %.1f $gate_slew_worst] $gate_slew_pin $gate_slew_measured]
+
 # The arrival at the first cells after clk is the part of the insertion that
 # the constraints' driving cell and the entry wire take.
 set entry 0.0
