@@ -23,6 +23,7 @@ the stage reached does not produce.
    r008   2026-12-25  866920f   sign-off    +12.0     0         +0.4    0         0       25,626
    r009   2026-12-25  7e874ad   sign-off    +12.0     0         +0.4    0         0       25,626
    r010   2026-12-25  9acf465   sign-off    +12.0     0         +0.4    0         0       25,626
+   r011   2026-12-25  4f3a589   gl. route   -4.4      -12.8     +10.0   0         --      25,635
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -75,6 +76,13 @@ r009_clean_signoff_pass.rst, and runs/signoff.csv holds its figures.
 Run r010 signs off commit 9acf465, with the mended swaps stage and the bench
 of run b005, on r009's routed database: SIGNOFF PASS, the record of figures
 equal to r009's. Its record is r010_signoff_at_9acf465.rst.
+
+Run r011 repeats the tree stage and global routing of r009 on r009's placed
+database with clock gate leaves cut to 50 ps of slew at SS and nets whose
+loads stand in a line split before the repair. Its WNS, TNS and hold are the
+flow's estimates after global routing, each from its own corner's session,
+as for r005, and its area is that after the clock tree and repair. Its
+record is r011_clock_gate_slew.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
