@@ -346,7 +346,7 @@ views:     $(VIEW_FILES)
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: check-floorplan model bench early four-state ci clean
+.PHONY: check-floorplan model bench early four-state unit-tests unit-mutants ci clean
 
 check-floorplan: $(PLACED_DB)
 	openroad -python -exit scripts/check_floorplan.py $(PLACED_DB)
@@ -363,7 +363,14 @@ early: $(PLACED_DB)
 four-state:
 	tb/four_state/run.sh $(BUILD_DIR)/four_state
 
-ci: bench four-state place check-floorplan early
+unit-tests:
+	tb/units/run.sh $(BUILD_DIR)/units
+
+# Each mutant of tests/cases/mutants must fail the unit tests named for it.
+unit-mutants:
+	tb/units/mutants.sh $(BUILD_DIR)/unit_mutants
+
+ci: bench four-state unit-tests unit-mutants place check-floorplan early
 
 # ------------------------------------------------------------------------------
 # Sign-off
