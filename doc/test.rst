@@ -285,3 +285,119 @@ each, no mismatch. The memory test figure of section 3.2 comes from the RTL.
 Sign-off's gate-level runs of r007 ran the memory test and the two injected
 macro faults on the synthesized and the final netlists, each from four
 starting states, and all passed.
+
+5 Unit testbenches
+==================
+
+5.1 Purpose and timing
+----------------------
+
+The output buffer (``bvsp_output``) and the luma lane (``bvsp_luma_filter``)
+have testbenches of their own in ``tb/units/``, because some of their faults
+never reach the ports of the unit as a whole. The region credits never let an
+output entry be read in the cycle of its write, and a lane's prediction is
+always rewritten before the bipred stage takes it. Each testbench drives the
+ports of one instance, predicts every output in every cycle and ends with
+UNIT PASS or UNIT FAIL.
+
+Every input holds its value for a rising edge from 300 ps before the edge until
+50 ps after it and carries random values for the rest of the cycle, in place of
+the unknown values of a path that is still settling. Every register and clock
+gate of both units acts on the rising edge of ``clk``, so the random values
+never reach an output. A register or a gate that samples at the falling edge
+takes them. The clock gates are simulated with the kit's own model of
+``ICGx1_ASAP7_75t_R``, and every register starts from a random value, so
+nothing is judged before the first reset.
+
+5.2 Output buffer
+-----------------
+
+The source sends the row groups of one region at a time in the slot order of
+the specification (section 3.2), at random rates, and starts a region only when
+it holds a region credit. It takes a returned credit at the edge that ends the
+``out_credit`` pulse, which is the earliest that the credit rule allows. Regions
+are split 8x4 or 4x8 at random, every field of a beat carries random data,
+``pred_ready`` runs at 100%, 50%, 10% and 0% in turns, and resets of 4 to 8
+cycles fall in mid-traffic with random beats during the reset. The bench runs
+at ``LUMA_LANES`` of 8 and of 16. Table 8 gives the rules that it checks.
+
+.. table:: Table 8  Rules checked at the output buffer
+
+   ==========================================================================  =============================
+   rule                                                                        source
+   ==========================================================================  =============================
+   An 8x4 row group writes both halves of entry k of its region, and a 4x8     specification, section 3.3
+   row group the half of its sub-block. The left half holds luma columns 0
+   to 3 and chroma columns 0 and 1.
+   At 8 lanes luma row 2k and Cb come from the row 2k beat, and luma row       specification, section 3.3
+   2k+1 and Cr from the row 2k+1 beat.
+   The head entry moves to ``pred_data`` at the first edge at which both       specification, section 3.3
+   halves are present and ``pred_data`` is empty or being taken.
+   ``pred_valid``, ``pred_data`` and ``pred_last`` hold until the transfer.     interface, section 3
+   ``pred_last`` is high on beat 3 of the last region of a command.            interface, section 3
+   ``out_credit`` is high for one cycle after the edge at which beat 3 of a    specification, section 3.3
+   region is taken.
+   ``idle`` is low while any half or beat is held, and high when the buffer    specification, section 7
+   is empty and no credit is due.
+   Nothing written before or during a reset leaves after it.                   interface, section 10.3
+   ==========================================================================  =============================
+
+A run fails unless every entry was read at least 20 times, 15 entries were
+full behind a beat waiting on ``pred_data`` at some point, 4x8 beats were
+written and at least two resets fell in mid-traffic.
+
+5.3 Luma lane
+-------------
+
+The lane bench gives random windows and fractions with the enable high in 60%
+of cycles, and windows whose taps are all 0 or 255 by the sign of their
+coefficient, so the prediction reaches both ends of its range, -6120 and
+22440. One cycle in 40 starts a reset of 1 to 8 cycles, and in three of four
+resets the enable stays high throughout. Table 9 gives the rules.
+
+.. table:: Table 9  Rules checked at the luma lane
+
+   ==========================================================================  =============================
+   rule                                                                        source
+   ==========================================================================  =============================
+   The result of a window is ``sum fL[frac][k] s(k)`` modulo 2^16, where s(k)  specification, section 2.5
+   is byte k of ``window``.
+   A result taken at edge e is on ``prediction`` after edge e+1.               specification, section 3.3
+   An enable taken at an edge in reset gives no result, and ``prediction``     none at the lane
+   holds its value in every cycle that brings no result.
+   ==========================================================================  =============================
+
+The specification states no rule for a lane in reset. The bench takes the last
+rule from the lane's design, in which the reset clears the valid bit of the
+second stage, so that no enable seen in reset lands on ``prediction``. A result
+already in the first stage when the reset begins still lands at its first edge.
+A run fails unless both ends of the range were reached and at least 20 resets
+each began with a result held, with a result in flight, and were followed by an
+enable in their first cycle after release.
+
+5.4 Targets and mutants
+-----------------------
+
+``make unit-tests`` builds the three configurations with Verilator and runs each
+with two seeds. ``make unit-mutants`` first runs them on ``rtl/``, then applies
+each patch in ``tests/cases/mutants/`` to a copy of ``rtl/`` and requires the
+tests named for it to report mismatches on every seed. A failed build, a crash,
+a time-out or a patch that does not apply fails either target. Both targets are
+in ``make ci``. Table 10 gives the mutants.
+
+.. table:: Table 10  Hand-applied mutants
+
+   ==============================  ===========================================  ==============================
+   patch                           change                                       tests that must fail
+   ==============================  ===========================================  ==============================
+   ``output_entry12_left_clock``   clock of the left half gate of output        output at 8 and at 16 lanes
+                                   entry 12 inverted
+   ``luma_first_valid_reset``      reset of ``first_valid`` in a luma lane      luma lane
+                                   lost
+   ==============================  ===========================================  ==============================
+
+The inverted gate writes entry 12 at the falling edge of the cycle of its write
+with the data of that cycle, so it shows only where an input is still settling
+at the falling edge. With inputs that change only just after the rising edge,
+as the registered beat of the bipred stage does, the output bench passes with
+this mutant.

@@ -87,3 +87,6 @@ check on it (93.3%, 95.0%, the same three survivors).
 b005_region_clamp.rst gives the rule for regions right of and below the
 picture, now in the specifications and the model, whose checked samples catch
 survivor 20 (96.7%, 95.0%, survivors 9 and 108).
+b007_unit_tests.rst gives the testbenches of the output buffer and the luma
+lane at their own ports, which catch survivors 9 and 108 there on every seed
+and run in CI with the hand-applied mutants.

@@ -3,9 +3,6 @@
 # mutants.sh : unit testbenches against hand-applied mutants
 # ==============================================================================
 # Usage: tb/units/mutants.sh BUILD_DIR
-# Each mutant is a patch in tests/cases/mutants/ applied to a copy of rtl/.
-# Every test listed for it must report mismatches on every seed, and the
-# unmodified RTL must pass first.
 
 set -u
 
