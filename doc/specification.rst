@@ -882,11 +882,17 @@ skew limits of section 6, in these steps:
    branches, ungated leaves and macro clock buffers are delayed by chains of
    buffers toward 305 ps at SS, measured on the late arrival with its derate,
    the figure that the insertion limit is judged on.
-6. The double spacing that the builder gives each tree's root net stays on
+6. A clock gate's CLK pin loads its leaf about 4.7 times as much as a
+   flop's, so a leaf whose gates read over 50 ps of slew at SS on the
+   estimate is cut in halves by location, the second half on a copy of the
+   leaf buffer beside it, until no gate reads more. A late gate more than
+   80 um from the trunk buffer is not fed from the trunk. A gate's CLK pin is
+   held to the 60 ps clock slew limit at TT like a register's.
+7. The double spacing that the builder gives each tree's root net stays on
    the trunk and is taken off every net that reaches a register, latch or
    macro clock pin, since each cloned gate's net is a root of its own.
-7. The scan chains are reordered by clock leaf (section 9.2).
-8. Setup and slew are repaired at the slow corner, then hold at the fast
+8. The scan chains are reordered by clock leaf (section 9.2).
+9. Setup and slew are repaired at the slow corner, then hold at the fast
    corner and at the slow one, each with the mode's test pins held and in
    modes ``func`` and ``shift``, in sessions of one corner each, because with
    both corners in one session the fast corner's hold was judged too
@@ -894,7 +900,10 @@ skew limits of section 6, in these steps:
    releases test_mode, because held at 1 it holds the collar bypass gates'
    enables at 1, where the flow's timer passes no clock edge. Nets are split
    to at most 32 loads, because the long scan-enable nets read 1.7 times the
-   estimated wire resistance after extraction. For the slew, capacitance
+   estimated wire resistance after extraction. A net whose loads stand in a
+   column less than 1 um wide, such as a collar's test multiplexer inputs, is
+   cut into groups of 32 behind their own buffers first, because the
+   resizer divides only nets spread in both directions. For the slew, capacitance
    and fanout repair the test pins' case analysis is released, because the
    repair leaves a net held constant alone, and the scan-enable nets are
    held constant in every mode but ``shift``.
@@ -907,18 +916,28 @@ Routing follows in these steps:
    conflicts there. Setup, slew and hold are repaired once more on its
    estimate at the slow corner, then hold at the fast corner, and in
    ``shift`` hold at the fast corner and hold and setup at the slow one, each
-   in a session that routes again, with a hold margin of 10 ps.
+   in a session that routes again. Hold keeps 10 ps at the slow corner and
+   14 ps at the fast one, because on run r009 the endpoints that ended under
+   8 ps after routing had read 5.8 ps more on the estimate on average.
 2. Detailed routing runs alone at a fixed 12 threads, because it needs about
    30 GB and its result depends on the thread count.
 3. The routed database is extracted with the kit's one set of rules, which
    serves every corner, in a session that writes only the parasitics.
 4. The remaining misses are repaired on the extracted timing by swapping
    threshold-voltage flavours only, which moves no cell and changes no wire:
-   cells on the fast corner's hold misses, the launching registers among
-   them, are slowed where the slow corner's setup allows, cells on setup
-   misses and drivers of nets over the slew limit, registers among them,
-   are sped up. A pin of the slew report that the step can't find stops it.
-5. Fill cells of each threshold flavor close the rows, and the database and
+   cells on paths under 8 ps of hold at the fast corner, the launching
+   registers among them, are slowed where the slow corner's setup allows,
+   cells on setup misses and drivers of nets over the slew limit, registers
+   among them, are sped up. A pin of the slew report that the step can't
+   find stops it.
+5. Each endpoint still under 8 ps of hold at the fast corner in ``func`` or
+   ``shift`` gets a BUFx2 ahead of its pin where the slow corner's setup
+   slack is at least 60 ps, and only the changed nets are routed again. With
+   no such endpoint the routed database stands. The 8 ps keep 6 ps for the
+   SoC's flat timing, which reads hold inside a block 4 to 6 ps worse than
+   the block alone, and 2 ps for the difference between the flow's timer and
+   sign-off.
+6. Fill cells of each threshold flavor close the rows, and the database and
    DEF are written before any other extraction.
 
 11 Power grid
