@@ -205,9 +205,9 @@ and ``scan_out[7:0]`` and lengths within 5% of each other. During scan,
 ``test_mode`` is held at 1, ``scan_enable`` is 1 for shift and 0 for capture,
 and the shift clock is at most 100 MHz. ``test_mode`` bypasses the reset
 synchronizer, and the tester changes ``rst_n`` only between scan cycles. The
-chains are stitched by location on the placed database, and the scan scripts
-write the chain map and the memory-test map for the SoC test team from that
-database. Table 5 gives the chain lengths.
+chains are stitched by location on the placed database, and ``make views``
+writes the chain map and the memory-test map for the SoC test team from the
+final database. Table 5 gives the chain lengths.
 
 .. table:: Table 5  Scan chains
 
@@ -239,24 +239,28 @@ SoC confirms it, in die coordinates from the lower-left die corner.
    item                     value
    =======================  ==================================================
    pad size                 16 um x 16 um
-   pad columns              x = 12.5 + 25k um, k = 0 to 11 (25 um apart)
+   pad columns              x = 12.5 + 25k um, k = 0 to 10 (25 um apart)
    VDD pads                 even k, x = 12.5 + 50j um, j = 0 to 5
-   VSS pads                 odd k, x = 37.5 + 50j um, j = 0 to 5
+   VSS pads                 odd k, x = 37.5 + 50j um, j = 0 to 4
    pad rows                 y = 25, 75 and 125 um (50 um apart)
    pitch of one rail        50 um in both directions
-   pads on the outline      18 a rail
+   pads on the outline      18 of VDD, 15 of VSS
    feed                     the three M9 straps under each pad, over the full
                             16 um of the pad, in 1.6 um steps
    =======================  ==================================================
 
 The power grid places three M9 straps of each net, 2 um wide (the layer's
-widest) and 5 um apart, under every column of pads of that net. The westmost column carries VDD and the eastmost
-VSS, so each corner macro has a column of one rail over it and one of the other
-rail 25 um away. If the SoC's bump map or the final outline differs, the
-sources are derived again from the real grid and the IR drop is analysed again.
+widest) and 5 um apart, under every column of pads of that net. Only pads
+that lie wholly over the core feed it, so the outline of 8 luma lanes holds
+11 columns, and the westmost and eastmost both carry VDD. The west corner
+macros have a VDD column over them and a VSS column 25 um away, and the east
+corner macros have the nearest VDD column 9 um and the nearest VSS column
+34 um west of their edge. If the SoC's bump map differs, the sources are
+derived again and the IR drop is analysed again.
 
-The sources of the drop analysis are written from this map by
-``scripts/bump_sources.py`` into ``signoff/bvsp.toml``.
+The sources of the drop analysis are written from this map and the frozen
+outline of ``flow/config.mk`` by ``scripts/bump_sources.py`` into
+``signoff/bvsp.toml``.
 
 
 9 Hand-off views
