@@ -75,3 +75,8 @@ min    = 23.33
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 19999
+
+# outline fixed at RTL freeze from 53% starting utilization, 2:1
+[[goal]]
+figure = "die_area_um2"
+max    = 44764
