@@ -2,6 +2,12 @@
 // bvsp_tb.sv : self-checking testbench of the BVSP unit
 // ============================================================================
 
+// Lane count of the unit. The RTL's own default is seen here when the RTL is
+// read first, but a netlist carries no define, so this default must equal it.
+`ifndef BVSP_LUMA_LANES
+`define BVSP_LUMA_LANES 8
+`endif
+
 module bvsp_tb;
 
   // ==========================================================================
@@ -41,6 +47,8 @@ module bvsp_tb;
   localparam int WATCHDOG_US   = 3000;
   localparam int FLAG_LAST      = 196;
   localparam int FLAG_UNCHECKED = 197;
+  localparam int FLAG_SPLIT_4X8 = 198;
+  localparam int LUMA_LANES     = `BVSP_LUMA_LANES;
 
   // ==========================================================================
   // Clocks, reset and run options
@@ -315,6 +323,21 @@ module bvsp_tb;
       finish_fail($sformatf("case %s leaves %0d of %0d beats unchecked", case_name, count, int'(beat_file[0])));
     end
   endtask
+
+  // Cycles of the case on hits: an 8x4 region takes 4 cycles for each list
+  // at 16 lanes and a 4x8 region 8, and twice as many at 8 lanes.
+  function automatic int case_hit_cycles();
+    int total;
+    int lists;
+    total = 0;
+    for (int i = 0; i < case_commands; i++) begin
+      lists = int'(command_file[i + 1][62]) + int'(command_file[i + 1][63]);
+      for (int region = 0; region < command_regions(command_file[i + 1]); region++) begin
+        total += lists * (beat_file[first_beat[i] + 4 * region + 1][FLAG_SPLIT_4X8] ? 8 : 4) * 16 / LUMA_LANES;
+      end
+    end
+    return total;
+  endfunction
 
   task automatic load_scene(input string name);
     for (int i = 0; i < 14; i++) begin
@@ -857,6 +880,7 @@ module bvsp_tb;
     int     pass_beats;
     int     start_beats;
     int     hit_fills;
+    int     hit_cycles;
     real    rate;
 
     start_unit("scene_a");
@@ -884,13 +908,22 @@ module bvsp_tb;
     wait_drained();
     to_cycle = last_beat_cycle;
     $display("FIGURE workload_hits_to_ns %0.1f", $realtime);
-    hit_fills = u_memory.bursts_accepted;
+    hit_fills  = u_memory.bursts_accepted;
+    hit_cycles = 3 * case_hit_cycles();
     rate = 3.0 * real'(case_regions) * 1000.0 / real'(to_cycle - from_cycle);
-    $display("workload on hits: %0d regions in %0d cycles, %0.2f cycles a region, %0d fills",
-             3 * case_regions, to_cycle - from_cycle, real'(to_cycle - from_cycle) / real'(3 * case_regions), hit_fills);
+    $display("workload on hits at %0d luma lanes: %0d regions in %0d cycles (%0d specified), %0.2f cycles a region, %0d fills",
+             LUMA_LANES, 3 * case_regions, to_cycle - from_cycle, hit_cycles,
+             real'(to_cycle - from_cycle) / real'(3 * case_regions), hit_fills);
     $display("FIGURE bipred_regions_per_us %0.2f", rate);
     if (hit_fills != 0) begin
       error($sformatf("the passes on hits made %0d fills, although the window stays resident once read", hit_fills));
+    end
+
+    // Fewer cycles than specified mean that the unit has more lanes than the
+    // bench was built for (BVSP_LUMA_LANES).
+    if (to_cycle - from_cycle != longint'(hit_cycles)) begin
+      error($sformatf("the passes on hits took %0d cycles, where %0d luma lanes take %0d", to_cycle - from_cycle,
+                      LUMA_LANES, hit_cycles));
     end
 
     // one pass from an empty cache at fixed memory latencies
@@ -1998,7 +2031,10 @@ module bvsp_tb;
     u_memory.seed(seed + 1000);
     u_memory.load("tests/cases/memory.hex");
     rst_n = (test_name == "reset") ? 1'b1 : 1'b0;
-    $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clk %0.3f ns, %0d luma lanes", test_name, seed, period_ns, LUMA_LANES);
+    if (LUMA_LANES != 8 && LUMA_LANES != 16) begin
+      finish_fail($sformatf("BVSP_LUMA_LANES is %0d, not 8 or 16", LUMA_LANES));
+    end
 
     case (test_name)
       "workload":    test_workload();

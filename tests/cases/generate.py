@@ -22,6 +22,7 @@ MEMORY_WORDS = 16384
 
 FLAG_LAST = 1
 FLAG_UNCHECKED = 2
+FLAG_SPLIT_4X8 = 4
 
 # ============================================================================
 # Output files
@@ -37,7 +38,9 @@ def write_hex(name, description, words, digits):
 def write_case(name, description, scene, commands, unchecked=()):
     """Commands and expected beats of one case. Each file starts with its count.
     Beats of the commands listed in unchecked carry sample values that the
-    specification leaves open, so only their count and last flag are checked."""
+    specification leaves open, so only their count and last flag are checked.
+    Every beat also carries its region's split, from which the bench forms the
+    cycles that the specification gives for the region on hits."""
     words = [command.encode() for command in commands]
     write_hex(f"{name}_commands.hex", f"{description}: count, then command words",
               [len(words)] + words, 16)
@@ -45,8 +48,9 @@ def write_case(name, description, scene, commands, unchecked=()):
     statistics = collections.Counter()
     for index, command in enumerate(commands):
         traces = []
-        for data, last in model.command_beats(scene, command, traces):
+        for number, (data, last) in enumerate(model.command_beats(scene, command, traces)):
             flags = (FLAG_LAST if last else 0) | (FLAG_UNCHECKED if index in unchecked else 0)
+            flags |= FLAG_SPLIT_4X8 if traces[number // 4].split == model.SPLIT_4X8 else 0
             beats.append((flags << 196) | data)
         for trace in traces:
             statistics["split 4x8" if trace.split else "split 8x4"] += 1
@@ -55,7 +59,8 @@ def write_case(name, description, scene, commands, unchecked=()):
                     statistics[f"fraction {disparity & 7}"] += 1
         statistics["regions"] += len(traces)
         statistics["bi-predicted regions"] += len(traces) if len(command.lists()) == 2 else 0
-    write_hex(f"{name}_expected.hex", f"{description}: count, then {{flags, beat}}, flags 1 last, 2 unchecked",
+    write_hex(f"{name}_expected.hex",
+              f"{description}: count, then {{flags, beat}}, flags 1 last, 2 unchecked, 4 region split 4x8",
               [len(beats)] + beats, 50)
     summary = ", ".join(f"{key} {statistics[key]}" for key in sorted(statistics))
     print(f"{name}: {len(commands)} commands, {len(beats)} beats; {summary}")
@@ -65,8 +70,12 @@ def write_case(name, description, scene, commands, unchecked=()):
 def write_expected(name, description, scene, commands):
     beats = []
     for command in commands:
-        beats += [((FLAG_LAST if last else 0) << 196) | data for data, last in model.command_beats(scene, command)]
-    write_hex(f"{name}_expected.hex", f"{description}: count, then {{flags, beat}}", [len(beats)] + beats, 50)
+        traces = []
+        for number, (data, last) in enumerate(model.command_beats(scene, command, traces)):
+            flags = (FLAG_LAST if last else 0) | (FLAG_SPLIT_4X8 if traces[number // 4].split == model.SPLIT_4X8 else 0)
+            beats.append((flags << 196) | data)
+    write_hex(f"{name}_expected.hex", f"{description}: count, then {{flags, beat}}, flags 1 last, 4 region split 4x8",
+              [len(beats)] + beats, 50)
 
 
 def write_table(name, description, table):
