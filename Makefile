@@ -346,7 +346,7 @@ views:     $(VIEW_FILES)
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: check-floorplan model bench early four-state ci clean
+.PHONY: check-floorplan model bench bench-other early four-state ci ci-benches clean
 
 check-floorplan: $(PLACED_DB)
 	openroad -python -exit scripts/check_floorplan.py $(PLACED_DB)
@@ -357,13 +357,28 @@ model:
 bench:
 	signoff run signoff/bvsp.toml -j $(BENCH_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-bench
 
+# The bench at the lane count that the RTL default does not build, every run
+# of design.json without mutants or coverage.
+OTHER_LANES ?= 16
+
+bench-other:
+	python3 tb/run_bench.py --lanes $(OTHER_LANES) --jobs $(BENCH_CORES) --out $(BUILD_DIR)/bench-other
+
 early: $(PLACED_DB)
 	signoff run signoff/bvsp.toml -j $(NUM_CORES) --early $(PLACED_DB)
 
 four-state:
 	tb/four_state/run.sh $(BUILD_DIR)/four_state
 
-ci: bench four-state place check-floorplan early
+# The benches run one after another in a single job beside the flow, so with
+# make -j 2 the flow never waits for a job slot, and at most NUM_CORES plus
+# BENCH_CORES threads run.
+ci-benches:
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory four-state
+	$(MAKE) --no-print-directory bench-other
+
+ci: ci-benches place check-floorplan early
 
 # ------------------------------------------------------------------------------
 # Sign-off

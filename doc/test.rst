@@ -285,3 +285,69 @@ each, no mismatch. The memory test figure of section 3.2 comes from the RTL.
 Sign-off's gate-level runs of r007 ran the memory test and the two injected
 macro faults on the synthesized and the final netlists, each from four
 starting states, and all passed.
+
+5 Testbench at both lane counts
+===============================
+
+5.1 Lane count
+--------------
+
+The testbench (``tb/bvsp_tb.sv``) judges the unit at its ports only, against
+the beats of the reference model, which do not depend on ``LUMA_LANES``. The
+define ``BVSP_LUMA_LANES`` sets the lane count of the RTL top and of the
+testbench together. Its default is the RTL's, 8, and a build for 16 lanes
+gives ``-DBVSP_LUMA_LANES=16`` on the compile line, so no parameter of the unit
+is overridden. A netlist carries no define, so the testbench's own default
+must equal the RTL's, and the flow must synthesize the same value
+(``LUMA_LANES`` in ``flow/config.mk``) for the gate-level runs to pass.
+
+The workload run times three passes of its case on hits and compares the
+cycles with the rule of the interface specification, section 3. On hits a
+region split 8x4 takes 4 cycles for each list at 16 lanes and 8 cycles at 8
+lanes, and a 4x8 split doubles this. Every beat of an expected-beat file
+carries the split of its region (flag 4) for this purpose. The passes must take
+exactly the specified cycles. More cycles mean that the unit falls short of the
+specification, and fewer mean that the testbench was built for fewer lanes
+than the unit has. Table 8 gives the rule for the workload case, which holds
+40 regions split 8x4 and 24 split 4x8, all bi-predicted.
+
+.. table:: Table 8  Workload on hits, three passes of 64 regions
+
+   ==============  =================  ==========================
+   ``LUMA_LANES``  cycles specified   ``bipred_regions_per_us``
+   ==============  =================  ==========================
+   16              2,112              90.91
+   8               4,224              45.45
+   ==============  =================  ==========================
+
+5.2 Runs in CI
+--------------
+
+CI runs the full testbench at both lane counts, with mutants and coverage at
+the RTL default only. Table 9 gives the two parts.
+
+.. table:: Table 9  Testbench runs in CI
+
+   ==============  ====================  ==============================================================
+   ``LUMA_LANES``  target                checks
+   ==============  ====================  ==============================================================
+   8 (default)     ``make bench``        ``signoff run --only lock,design,bench,mutants,coverage``: the
+                                         11 runs of ``design.json``, coverage and the mutant draw
+   16              ``make bench-other``  the same 11 runs, without mutants or coverage
+   ==============  ====================  ==============================================================
+
+``make bench-other`` runs ``tb/run_bench.py --lanes 16``. The script builds the
+testbench with Verilator (``--binary --timing``) from the sources of
+``design.json``, the macro model of the sign-off configuration and the models
+of the two kit cells that the RTL instantiates (``tb/asap7_cells.sv``). It then
+runs every ``plusargs`` entry from the project's root with ``+period_ns`` of the
+first clock, ``BENCH_CORES`` runs at a time, and prints the ``FIGURE`` lines of
+each run, ``bipred_regions_per_us`` among them. A run passes when it ends
+within 120 s with exit status 0, its last line is ``BENCH PASS``, and no line
+holds ``BENCH FAIL``, a Verilator error or a failed assertion. A missing tool
+or source, a failed build and an empty run list fail the target as well.
+``OTHER_LANES=8`` runs the same at 8 lanes.
+
+The benches run one after another in one ``make`` job at 6 threads
+(``BENCH_CORES``), beside the flow through placement at 8 (``NUM_CORES``), so
+at most 14 of the 15 cores are busy and the flow never waits for a job slot.
