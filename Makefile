@@ -358,8 +358,8 @@ bench:
 	signoff run signoff/bvsp.toml -j $(BENCH_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-bench
 
 # The bench at the lane count that the RTL default does not build, every run
-# of design.json without mutants or coverage.
-OTHER_LANES ?= 16
+# of design.json without mutants or coverage. OTHER_LANES may also be 8 or 16.
+OTHER_LANES ?= other
 
 bench-other:
 	python3 tb/run_bench.py --lanes $(OTHER_LANES) --jobs $(BENCH_CORES) --out $(BUILD_DIR)/bench-other

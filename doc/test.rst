@@ -295,30 +295,37 @@ starting states, and all passed.
 The testbench (``tb/bvsp_tb.sv``) judges the unit at its ports only, against
 the beats of the reference model, which do not depend on ``LUMA_LANES``. The
 define ``BVSP_LUMA_LANES`` sets the lane count of the RTL top and of the
-testbench together. Its default is the RTL's, 8, and a build for 16 lanes
-gives ``-DBVSP_LUMA_LANES=16`` on the compile line, so no parameter of the unit
-is overridden. A netlist carries no define, so the testbench's own default
-must equal the RTL's, and the flow must synthesize the same value
-(``LUMA_LANES`` in ``flow/config.mk``) for the gate-level runs to pass.
+testbench together. Without it on the compile line both take the RTL's own
+default, which the testbench sees because the RTL is read first. A build for
+the other size gives ``-DBVSP_LUMA_LANES=8`` or ``16`` on the compile line, so
+no parameter of the unit is overridden. A netlist carries no define, and the
+testbench then accepts the timing of either size, whichever the workload
+shows.
 
-The workload run times three passes of its case on hits and compares the
-cycles with the rule of the interface specification, section 3. On hits a
-region split 8x4 takes 4 cycles for each list at 16 lanes and 8 cycles at 8
-lanes, and a 4x8 split doubles this. Every beat of an expected-beat file
-carries the split of its region (flag 4) for this purpose. The passes must take
-exactly the specified cycles. More cycles mean that the unit falls short of the
-specification, and fewer mean that the testbench was built for fewer lanes
-than the unit has. Table 8 gives the rule for the workload case, which holds
-40 regions split 8x4 and 24 split 4x8, all bi-predicted.
+Two rules of the interface specification depend on the lane count, and table 8
+gives both. The workload run times three passes of its case on hits and
+compares the cycles with the rule of section 3 of the interface specification.
+Every beat of an expected-beat file carries the split of its region (flag 4)
+for this purpose. The passes must take exactly the specified cycles. More
+cycles mean that the unit falls short of the specification, and fewer mean that
+the testbench was built for fewer lanes than the unit has. Every run also
+counts the cycles in which ``m_axi_rready`` stays low outside reset
+(section 4 of the interface specification).
 
-.. table:: Table 8  Workload on hits, three passes of 64 regions
+.. table:: Table 8  Rules that depend on the lane count
 
-   ==============  =================  ==========================
-   ``LUMA_LANES``  cycles specified   ``bipred_regions_per_us``
-   ==============  =================  ==========================
-   16              2,112              90.91
-   8               4,224              45.45
-   ==============  =================  ==========================
+   ===========================================  ==============  ==============
+   rule                                         16 lanes        8 lanes
+   ===========================================  ==============  ==============
+   region split 8x4 on hits, for each list      4 cycles        8 cycles
+   region split 4x8 on hits, for each list      8 cycles        16 cycles
+   workload on hits, three passes               2,112 cycles    4,224 cycles
+   ``bipred_regions_per_us`` of the workload    90.91           45.45
+   ``m_axi_rready`` low, longest                120 cycles      240 cycles
+   ===========================================  ==============  ==============
+
+The workload case holds 40 regions split 8x4 and 24 split 4x8, all
+bi-predicted, so a pass takes 704 cycles at 16 lanes and 1,408 at 8 lanes.
 
 5.2 Runs in CI
 --------------
@@ -329,15 +336,17 @@ the RTL default only. Table 9 gives the two parts.
 .. table:: Table 9  Testbench runs in CI
 
    ==============  ====================  ==============================================================
-   ``LUMA_LANES``  target                checks
+   lane count      target                checks
    ==============  ====================  ==============================================================
-   8 (default)     ``make bench``        ``signoff run --only lock,design,bench,mutants,coverage``: the
+   RTL default     ``make bench``        ``signoff run --only lock,design,bench,mutants,coverage``: the
                                          11 runs of ``design.json``, coverage and the mutant draw
-   16              ``make bench-other``  the same 11 runs, without mutants or coverage
+   the other one   ``make bench-other``  the same 11 runs, without mutants or coverage
    ==============  ====================  ==============================================================
 
-``make bench-other`` runs ``tb/run_bench.py --lanes 16``. The script builds the
-testbench with Verilator (``--binary --timing``) from the sources of
+``make bench-other`` runs ``tb/run_bench.py --lanes other``. The script reads
+the RTL default from the ``define`` of ``BVSP_LUMA_LANES`` in the RTL and takes
+the other size (``OTHER_LANES=8`` or ``16`` names a size instead). It builds
+the testbench with Verilator (``--binary --timing``) from the sources of
 ``design.json``, the macro model of the sign-off configuration and the models
 of the two kit cells that the RTL instantiates (``tb/asap7_cells.sv``). It then
 runs every ``plusargs`` entry from the project's root with ``+period_ns`` of the
@@ -345,9 +354,12 @@ first clock, ``BENCH_CORES`` runs at a time, and prints the ``FIGURE`` lines of
 each run, ``bipred_regions_per_us`` among them. A run passes when it ends
 within 120 s with exit status 0, its last line is ``BENCH PASS``, and no line
 holds ``BENCH FAIL``, a Verilator error or a failed assertion. A missing tool
-or source, a failed build and an empty run list fail the target as well.
-``OTHER_LANES=8`` runs the same at 8 lanes.
+or source, an RTL default other than 8 or 16, a failed build and an empty run
+list fail the target as well.
 
 The benches run one after another in one ``make`` job at 6 threads
 (``BENCH_CORES``), beside the flow through placement at 8 (``NUM_CORES``), so
 at most 14 of the 15 cores are busy and the flow never waits for a job slot.
+The flow synthesizes ``LUMA_LANES`` of ``flow/config.mk``, which should equal
+the RTL default, so that the gate-level runs of sign-off test the size that
+the RTL runs test.

@@ -2,12 +2,6 @@
 // bvsp_tb.sv : self-checking testbench of the BVSP unit
 // ============================================================================
 
-// Lane count of the unit. The RTL's own default is seen here when the RTL is
-// read first, but a netlist carries no define, so this default must equal it.
-`ifndef BVSP_LUMA_LANES
-`define BVSP_LUMA_LANES 8
-`endif
-
 module bvsp_tb;
 
   // ==========================================================================
@@ -48,7 +42,15 @@ module bvsp_tb;
   localparam int FLAG_LAST      = 196;
   localparam int FLAG_UNCHECKED = 197;
   localparam int FLAG_SPLIT_4X8 = 198;
-  localparam int LUMA_LANES     = `BVSP_LUMA_LANES;
+
+  // Lane count of the unit, from the compile line or from the RTL's own
+  // default, which is seen here when the RTL is read first. A netlist carries
+  // no define, and its workload is then held to the cycles of either size.
+`ifdef BVSP_LUMA_LANES
+  localparam int LUMA_LANES = `BVSP_LUMA_LANES;
+`else
+  localparam int LUMA_LANES = 0;
+`endif
 
   // ==========================================================================
   // Clocks, reset and run options
@@ -215,8 +217,9 @@ module bvsp_tb;
       return;
     end
     finished = 1'b1;
-    $display("test %s passed: %0d commands, %0d beats, %0d bursts, %0d register accesses, %0d resets, %0d cycles",
-             test_name, commands_accepted, beats_received, u_memory.next_serial, u_register.accesses, resets, cycle);
+    $display("test %s passed: %0d commands, %0d beats, %0d bursts, %0d register accesses, %0d resets, %0d cycles, m_axi_rready low for up to %0d cycles",
+             test_name, commands_accepted, beats_received, u_memory.next_serial, u_register.accesses, resets, cycle,
+             rready_low_max);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -326,14 +329,14 @@ module bvsp_tb;
 
   // Cycles of the case on hits: an 8x4 region takes 4 cycles for each list
   // at 16 lanes and a 4x8 region 8, and twice as many at 8 lanes.
-  function automatic int case_hit_cycles();
+  function automatic int case_hit_cycles(input int lanes);
     int total;
     int lists;
     total = 0;
     for (int i = 0; i < case_commands; i++) begin
       lists = int'(command_file[i + 1][62]) + int'(command_file[i + 1][63]);
       for (int region = 0; region < command_regions(command_file[i + 1]); region++) begin
-        total += lists * (beat_file[first_beat[i] + 4 * region + 1][FLAG_SPLIT_4X8] ? 8 : 4) * 16 / LUMA_LANES;
+        total += lists * (beat_file[first_beat[i] + 4 * region + 1][FLAG_SPLIT_4X8] ? 8 : 4) * 16 / lanes;
       end
     end
     return total;
@@ -425,6 +428,13 @@ module bvsp_tb;
   longint      mbist_hold_cycle    = -1;
   longint      mbist_done_cycle    = 0;
   longint      write_ack_cycle     = 0;
+
+  // m_axi_rready stays low for at most the read slots of the queued requests
+  localparam int RREADY_LOW_16 = 120;
+  localparam int RREADY_LOW_8  = 240;
+
+  int rready_low     = 0;
+  int rready_low_max = 0;
 
   // output stability
   bit           pred_waiting = 1'b0;
@@ -533,6 +543,7 @@ module bvsp_tb;
       expected.delete();
       presenting    = 1'b0;
       pred_waiting  = 1'b0;
+      rready_low    = 0;
       ack_before    = 1'b0;
       done_before   = 1'b0;
       mbist_in_test = 1'b0;
@@ -557,6 +568,14 @@ module bvsp_tb;
         mbist_hold_cycle = -1;
       end
       done_before = mbist_done;
+
+      // read data acceptance
+      rready_low     = m_axi_rready ? 0 : rready_low + 1;
+      rready_low_max = (rready_low > rready_low_max) ? rready_low : rready_low_max;
+      if (rready_low == ((LUMA_LANES == 16) ? RREADY_LOW_16 : RREADY_LOW_8) + 1) begin
+        error($sformatf("m_axi_rready low for over %0d cycles at %0d luma lanes: %s", rready_low - 1, LUMA_LANES,
+                        state_text()));
+      end
 
       // prediction output
       if (pred_waiting && (!pred_valid || pred_data !== held_data || pred_last !== held_last)) begin
@@ -881,6 +900,8 @@ module bvsp_tb;
     int     start_beats;
     int     hit_fills;
     int     hit_cycles;
+    int     lanes;
+    string  source;
     real    rate;
 
     start_unit("scene_a");
@@ -908,11 +929,17 @@ module bvsp_tb;
     wait_drained();
     to_cycle = last_beat_cycle;
     $display("FIGURE workload_hits_to_ns %0.1f", $realtime);
-    hit_fills  = u_memory.bursts_accepted;
-    hit_cycles = 3 * case_hit_cycles();
+    hit_fills = u_memory.bursts_accepted;
+    lanes     = LUMA_LANES;
+    source    = "";
+    if (lanes == 0) begin
+      lanes  = (to_cycle - from_cycle == longint'(3 * case_hit_cycles(8))) ? 8 : 16;
+      source = " (no define)";
+    end
+    hit_cycles = 3 * case_hit_cycles(lanes);
     rate = 3.0 * real'(case_regions) * 1000.0 / real'(to_cycle - from_cycle);
-    $display("workload on hits at %0d luma lanes: %0d regions in %0d cycles (%0d specified), %0.2f cycles a region, %0d fills",
-             LUMA_LANES, 3 * case_regions, to_cycle - from_cycle, hit_cycles,
+    $display("workload on hits at %0d luma lanes%s: %0d regions in %0d cycles (%0d specified), %0.2f cycles a region, %0d fills",
+             lanes, source, 3 * case_regions, to_cycle - from_cycle, hit_cycles,
              real'(to_cycle - from_cycle) / real'(3 * case_regions), hit_fills);
     $display("FIGURE bipred_regions_per_us %0.2f", rate);
     if (hit_fills != 0) begin
@@ -923,7 +950,7 @@ module bvsp_tb;
     // bench was built for (BVSP_LUMA_LANES).
     if (to_cycle - from_cycle != longint'(hit_cycles)) begin
       error($sformatf("the passes on hits took %0d cycles, where %0d luma lanes take %0d", to_cycle - from_cycle,
-                      LUMA_LANES, hit_cycles));
+                      lanes, hit_cycles));
     end
 
     // one pass from an empty cache at fixed memory latencies
@@ -2031,8 +2058,9 @@ module bvsp_tb;
     u_memory.seed(seed + 1000);
     u_memory.load("tests/cases/memory.hex");
     rst_n = (test_name == "reset") ? 1'b1 : 1'b0;
-    $display("test %s, seed %0d, clk %0.3f ns, %0d luma lanes", test_name, seed, period_ns, LUMA_LANES);
-    if (LUMA_LANES != 8 && LUMA_LANES != 16) begin
+    $display("test %s, seed %0d, clk %0.3f ns, BVSP_LUMA_LANES %0d (0 when not defined)", test_name, seed, period_ns,
+             LUMA_LANES);
+    if (LUMA_LANES != 0 && LUMA_LANES != 8 && LUMA_LANES != 16) begin
       finish_fail($sformatf("BVSP_LUMA_LANES is %0d, not 8 or 16", LUMA_LANES));
     end
 

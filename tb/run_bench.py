@@ -7,6 +7,7 @@ import argparse
 import concurrent.futures
 import json
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -54,12 +55,12 @@ def judge(log_text, status):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--lanes", required=True, help="8, 16, or other: the size that the RTL default is not")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds for each run")
     options = parser.parse_args()
-    if options.lanes not in (8, 16):
+    if options.lanes not in ("8", "16", "other"):
         fail(f"--lanes {options.lanes}: the unit has 8 or 16 luma lanes")
     out = pathlib.Path(options.out).resolve()
 
@@ -86,6 +87,15 @@ def main():
         if not (ROOT / source).is_file():
             fail(f"missing source {source}")
 
+    # lane count
+    defaults = {int(match) for source in design["files"]
+                for match in re.findall(r"^`define\s+BVSP_LUMA_LANES\s+(\d+)", (ROOT / source).read_text(), re.M)}
+    if len(defaults) != 1 or not defaults <= {8, 16}:
+        fail(f"the RTL defines the default BVSP_LUMA_LANES as {sorted(defaults)}, not as one of 8 and 16")
+    default = defaults.pop()
+    lanes = 24 - default if options.lanes == "other" else int(options.lanes)
+    print(f"RTL default {default} luma lanes, bench at {lanes}")
+
     # build
     # Everything is compiled without optimization, because the bench's main
     # process becomes one function of about 160,000 lines, which gcc did not
@@ -100,7 +110,7 @@ def main():
                 "--x-initial", "unique", "--x-assign", "unique", "-j", str(options.jobs),
                 "--output-groups", str(options.jobs), "--output-split-cfuncs", "1000",
                 "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0",
-                f"-DBVSP_LUMA_LANES={options.lanes}", "--top-module", bench["top"],
+                f"-DBVSP_LUMA_LANES={lanes}", "--top-module", bench["top"],
                 "--Mdir", str(out / "obj"), "-o", "bench"]
                + defines + [f"-I{path}" for path in include] + [str(ROOT / source) for source in sources])
     (out / "build.cmd").write_text(" ".join(command) + "\n")
@@ -115,8 +125,8 @@ def main():
     if status != 0 or not binary.is_file():
         tail = (out / "build.log").read_text().splitlines()[-20:]
         print("\n".join(tail))
-        fail(f"the build at {options.lanes} luma lanes ended with status {status}, see {out / 'build.log'}")
-    print(f"built at {options.lanes} luma lanes in {time.monotonic() - start:.0f} s")
+        fail(f"the build at {lanes} luma lanes ended with status {status}, see {out / 'build.log'}")
+    print(f"built at {lanes} luma lanes in {time.monotonic() - start:.0f} s")
 
     # runs, each from the project's root
     def simulate(plusargs):
@@ -150,7 +160,7 @@ def main():
         for line in text.splitlines():
             if line.startswith("FIGURE "):
                 print(f"      {line}")
-    print(f"{len(runs) - failed} of {len(runs)} runs passed at {options.lanes} luma lanes, "
+    print(f"{len(runs) - failed} of {len(runs)} runs passed at {lanes} luma lanes, "
           f"{seconds:.1f} s of runs, logs in {out}")
     sys.exit(1 if failed else 0)
 
