@@ -87,3 +87,9 @@ check on it (93.3%, 95.0%, the same three survivors).
 b005_region_clamp.rst gives the rule for regions right of and below the
 picture, now in the specifications and the model, whose checked samples catch
 survivor 20 (96.7%, 95.0%, survivors 9 and 108).
+b006_eight_lanes_bench.rst gives the bench at 8 and 16 lanes on the RTL of
+commit bf1ecf9: the workload's cycles on hits and the time ``m_axi_rready``
+stays low are checked against the interface specification at each size, all
+runs pass at both (45.45 and 90.91 regions/us), and CI runs the bench at the
+size that the RTL default is not beside ``make bench`` (96.7%, 95.0%, the same
+two survivors at both sizes).
