@@ -1388,8 +1388,8 @@ module bvsp_tb;
   endtask
 
   // The reset comes at the first beat of a bi-predicted PU of four 8x4
-  // regions that hits throughout. Its read slots then still run for about
-  // three regions, so every luma lane is filtering at the first reset edge.
+  // regions that hits throughout. Its read slots then still run for three
+  // regions or more, so every luma lane is filtering at the first reset edge.
   // The first command after the reset is a PU whose first region is split
   // 4x8, in which lanes 4 to 7 of each row stay idle, and its samples must be
   // exact.
@@ -1807,6 +1807,39 @@ module bvsp_tb;
     wait_drained();
   endtask
 
+  // The last region of the case needs fills, and its fill beats wait behind
+  // the read slots of the sub-blocks queued ahead of it (up to 14), which
+  // hit. The regions before it are given twice, because at 16 lanes the slots
+  // drain one region a command nearly as fast as the intake issues them. The
+  // case must hold m_axi_rready low for most of the limit, or it no longer
+  // tests the limit.
+  task automatic directed_rready_limit();
+    int saved;
+    int reached;
+    int limit;
+    register_write(CONTROL, CONTROL_INVALIDATE);
+    u_memory.configure(2, 4, 0, 0, 0, 1'b1);
+    ready_varying       = 1'b0;
+    ready_percent       = 100;
+    command_gap_percent = 0;
+    load_case("rready");
+    queue_commands(0, case_commands - 1);
+    wait_drained();
+    saved          = rready_low_max;
+    rready_low_max = 0;
+    queue_commands(0, case_commands - 1);
+    queue_commands(0, case_commands);
+    wait_drained();
+    reached        = rready_low_max;
+    rready_low_max = (saved > reached) ? saved : reached;
+    limit          = (LUMA_LANES == 8) ? RREADY_LOW_8 : RREADY_LOW_16;
+    $display("m_axi_rready low for %0d cycles behind a full request queue, limit %0d", reached, limit);
+    if (3 * reached < 2 * limit) begin
+      error($sformatf("m_axi_rready was low for only %0d cycles behind a full request queue, under two thirds of %0d",
+                      reached, limit));
+    end
+  endtask
+
   task automatic target_wait(input int count);
     while (commands_accepted < count) begin
       @(posedge clk);
@@ -1830,6 +1863,7 @@ module bvsp_tb;
     ready_percent       = 50;
     directed_start_mid_command(1'b0, 0);
     directed_start_mid_command(1'b1, 12);
+    directed_rready_limit();
   endtask
 
   // ==========================================================================

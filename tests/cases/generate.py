@@ -350,6 +350,36 @@ def lane_commands(scene):
     return [rows[0], firsts[0]]
 
 
+def rready_commands(scene):
+    """Eight bi-predicted regions split 4x8 that stay resident once read, then
+    the first of them again with views 2 and 3. Its depth hits and its texture
+    misses, so its fill beats arrive behind the read slots of a full request
+    queue."""
+    def command(x, y, views=(0, 1)):
+        return pu(x, y, 8, 8, dv_x=6, dv_y=0, depth_view=0, **bi(*views))
+
+    def split(x, y):
+        traces = []
+        model.command_beats(scene, command(x, y), traces)
+        return traces[0].split
+
+    def resident(commands):
+        texture, depth = resident_tiles(scene, commands)
+        ways = collections.Counter(((tile_y & 3), (tile_x & 7)) for _, tile_x, tile_y in texture)
+        lines = collections.Counter(((tile_y & 7), (tile_x & 7)) for _, tile_x, tile_y in depth)
+        return max(ways.values()) <= 4 and max(lines.values()) == 1
+
+    chosen = []
+    for y in range(8, scene.height - 8, 8):
+        for x in range(16, scene.width - 16, 8):
+            trial = chosen + [(x, y)]
+            if len(chosen) < 8 and split(x, y) == model.SPLIT_4X8 and \
+                    resident([command(*origin) for origin in trial] + [command(*trial[0], views=(2, 3))]):
+                chosen = trial
+    assert len(chosen) == 8, "too few resident 4x8 regions"
+    return [command(*origin) for origin in chosen] + [command(*chosen[0], views=(2, 3))]
+
+
 def resident_table():
     """Disparities of -17 to -76 quarter samples, so that no window of a region
     left of x = 128 reaches tile column 8, even with the chroma taps."""
@@ -512,6 +542,8 @@ def main():
                random_commands(rng, scene_a, 6, extreme=0, empty=0))
     write_case("dr7", "continuous commands across a memory test", scene_a,
                [random_command(rng, scene_a, extreme=0, empty=0) for _ in range(24)])
+
+    write_case("rready", "a fill behind the read slots of a full request queue", scene_a, rready_commands(scene_a))
 
     # every cache line, with a table of its own
     resident = model.Scene(scene_a.width, scene_a.height, scene_a.views, resident_table(),
