@@ -310,7 +310,10 @@ for this purpose. The passes must take exactly the specified cycles. More
 cycles mean that the unit falls short of the specification, and fewer mean that
 the testbench was built for fewer lanes than the unit has. Every run also
 counts the cycles in which ``m_axi_rready`` stays low outside reset
-(section 4 of the interface specification).
+(section 4 of the interface specification). The directed run gives a region
+whose fills wait behind the read slots of a full request queue, and it
+requires ``m_axi_rready`` to stay low there for at least two thirds of the
+limit, so that the case keeps testing it.
 
 .. table:: Table 8  Rules that depend on the lane count
 

@@ -88,8 +88,8 @@ b005_region_clamp.rst gives the rule for regions right of and below the
 picture, now in the specifications and the model, whose checked samples catch
 survivor 20 (96.7%, 95.0%, survivors 9 and 108).
 b006_eight_lanes_bench.rst gives the bench at 8 and 16 lanes on the RTL of
-commit bf1ecf9: the workload's cycles on hits and the time ``m_axi_rready``
-stays low are checked against the interface specification at each size, all
-runs pass at both (45.45 and 90.91 regions/us), and CI runs the bench at the
-size that the RTL default is not beside ``make bench`` (96.7%, 95.0%, the same
-two survivors at both sizes).
+commit 384a6c1, whose default is 8: the workload's cycles on hits and the time
+``m_axi_rready`` stays low are checked against the interface specification at
+each size, all runs pass at both (45.45 and 90.91 regions/us), mutants score
+96.7% and 95.0% at 8 lanes with the two survivors of b005, and CI runs the
+bench at 16 lanes beside ``make bench``.
