@@ -286,10 +286,93 @@ Sign-off's gate-level runs of r007 ran the memory test and the two injected
 macro faults on the synthesized and the final netlists, each from four
 starting states, and all passed.
 
-5 Unit testbenches
+5 Testbench at both lane counts
+===============================
+
+5.1 Lane count
+--------------
+
+The testbench (``tb/bvsp_tb.sv``) judges the unit at its ports only, against
+the beats of the reference model, which do not depend on ``LUMA_LANES``. The
+define ``BVSP_LUMA_LANES`` sets the lane count of the RTL top and of the
+testbench together. Without it on the compile line both take the RTL's own
+default, which the testbench sees because the RTL is read first. A build for
+the other size gives ``-DBVSP_LUMA_LANES=8`` or ``16`` on the compile line, so
+no parameter of the unit is overridden. A netlist carries no define, and the
+testbench then accepts the timing of either size, whichever the workload
+shows.
+
+Two rules of the interface specification depend on the lane count, and table 8
+gives both. The workload run times three passes of its case on hits and
+compares the cycles with the rule of section 3 of the interface specification.
+Every beat of an expected-beat file carries the split of its region (flag 4)
+for this purpose. The passes must take exactly the specified cycles. More
+cycles mean that the unit falls short of the specification, and fewer mean that
+the testbench was built for fewer lanes than the unit has. Every run also
+counts the cycles in which ``m_axi_rready`` stays low outside reset
+(section 4 of the interface specification). The directed run gives a region
+whose fills wait behind the read slots of a full request queue, and it
+requires ``m_axi_rready`` to stay low there for at least two thirds of the
+limit, so that the case keeps testing it.
+
+.. table:: Table 8  Rules that depend on the lane count
+
+   ===========================================  ==============  ==============
+   rule                                         16 lanes        8 lanes
+   ===========================================  ==============  ==============
+   region split 8x4 on hits, for each list      4 cycles        8 cycles
+   region split 4x8 on hits, for each list      8 cycles        16 cycles
+   workload on hits, three passes               2,112 cycles    4,224 cycles
+   ``bipred_regions_per_us`` of the workload    90.91           45.45
+   ``m_axi_rready`` low, longest                120 cycles      240 cycles
+   ===========================================  ==============  ==============
+
+The workload case holds 40 regions split 8x4 and 24 split 4x8, all
+bi-predicted, so a pass takes 704 cycles at 16 lanes and 1,408 at 8 lanes.
+
+5.2 Runs in CI
+--------------
+
+CI runs the full testbench at both lane counts, with mutants and coverage at
+the RTL default only, and the unit testbenches. Table 9 gives the parts.
+
+.. table:: Table 9  Testbench runs in CI
+
+   ==============  ====================  ==============================================================
+   lane count      target                checks
+   ==============  ====================  ==============================================================
+   RTL default     ``make bench``        ``signoff run --only lock,design,bench,mutants,coverage``: the
+                                         11 runs of ``design.json``, coverage and the mutant draw
+   the other one   ``make bench-other``  the same 11 runs, without mutants or coverage
+   both            ``make unit-tests``   the unit testbenches of section 6 at 8 and 16 lanes
+   both            ``make unit-mutants`` the hand-applied mutants of table 12, each of which must fail
+   ==============  ====================  ==============================================================
+
+``make bench-other`` runs ``tb/run_bench.py --lanes other``. The script reads
+the RTL default from the ``define`` of ``BVSP_LUMA_LANES`` in the RTL and takes
+the other size (``OTHER_LANES=8`` or ``16`` names a size instead). It builds
+the testbench with Verilator (``--binary --timing``) from the sources of
+``design.json``, the macro model of the sign-off configuration and the models
+of the two kit cells that the RTL instantiates (``tb/asap7_cells.sv``). It then
+runs every ``plusargs`` entry from the project's root with ``+period_ns`` of the
+first clock, ``BENCH_CORES`` runs at a time, and prints the ``FIGURE`` lines of
+each run, ``bipred_regions_per_us`` among them. A run passes when it ends
+within 120 s with exit status 0, its last line is ``BENCH PASS``, and no line
+holds ``BENCH FAIL``, a Verilator error or a failed assertion. A missing tool
+or source, an RTL default other than 8 or 16, a failed build and an empty run
+list fail the target as well.
+
+The benches run one after another in one ``make`` job at 6 threads
+(``BENCH_CORES``), beside the flow through placement at 8 (``NUM_CORES``), so
+at most 14 of the 15 cores are busy and the flow never waits for a job slot.
+The flow synthesizes ``LUMA_LANES`` of ``flow/config.mk``, which should equal
+the RTL default, so that the gate-level runs of sign-off test the size that
+the RTL runs test.
+
+6 Unit testbenches
 ==================
 
-5.1 Purpose and timing
+6.1 Purpose and timing
 ----------------------
 
 The output buffer (``bvsp_output``) and the luma lane (``bvsp_luma_filter``)
@@ -309,7 +392,7 @@ takes them. The clock gates are simulated with the kit's own model of
 ``ICGx1_ASAP7_75t_R``, and every register starts from a random value, so
 nothing is judged before the first reset.
 
-5.2 Output buffer
+6.2 Output buffer
 -----------------
 
 The source sends the row groups of one region at a time in the slot order of
@@ -319,9 +402,9 @@ it holds a region credit. It takes a returned credit at the edge that ends the
 are split 8x4 or 4x8 at random, every field of a beat carries random data,
 ``pred_ready`` runs at 100%, 50%, 10% and 0% in turns, and resets of 4 to 8
 cycles fall in mid-traffic with random beats during the reset. The bench runs
-at ``LUMA_LANES`` of 8 and of 16. Table 8 gives the rules that it checks.
+at ``LUMA_LANES`` of 8 and of 16. Table 10 gives the rules that it checks.
 
-.. table:: Table 8  Rules checked at the output buffer
+.. table:: Table 10  Rules checked at the output buffer
 
    ==========================================================================  =============================
    rule                                                                        source
@@ -346,16 +429,16 @@ A run fails unless every entry was read at least 20 times, 15 entries were
 full behind a beat waiting on ``pred_data`` at some point, 4x8 beats were
 written and at least two resets fell in mid-traffic.
 
-5.3 Luma lane
+6.3 Luma lane
 -------------
 
 The lane bench gives random windows and fractions with the enable high in 60%
 of cycles, and windows whose taps are all 0 or 255 by the sign of their
 coefficient, so the prediction reaches both ends of its range, -6120 and
 22440. One cycle in 40 starts a reset of 1 to 8 cycles, and in three of four
-resets the enable stays high throughout. Table 9 gives the rules.
+resets the enable stays high throughout. Table 11 gives the rules.
 
-.. table:: Table 9  Rules checked at the luma lane
+.. table:: Table 11  Rules checked at the luma lane
 
    ==========================================================================  =============================
    rule                                                                        source
@@ -375,7 +458,7 @@ A run fails unless both ends of the range were reached and at least 20 resets
 each began with a result held, with a result in flight, and were followed by an
 enable in their first cycle after release.
 
-5.4 Targets and mutants
+6.4 Targets and mutants
 -----------------------
 
 ``make unit-tests`` builds the three configurations with Verilator and runs each
@@ -383,9 +466,9 @@ with two seeds. ``make unit-mutants`` first runs them on ``rtl/``, then applies
 each patch in ``tests/cases/mutants/`` to a copy of ``rtl/`` and requires the
 tests named for it to report mismatches on every seed. A failed build, a crash,
 a time-out or a patch that does not apply fails either target. Both targets are
-in ``make ci``. Table 10 gives the mutants.
+in ``make ci``. Table 12 gives the mutants.
 
-.. table:: Table 10  Hand-applied mutants
+.. table:: Table 12  Hand-applied mutants
 
    ==============================  ===========================================  ==============================
    patch                           change                                       tests that must fail

@@ -41,6 +41,16 @@ module bvsp_tb;
   localparam int WATCHDOG_US   = 3000;
   localparam int FLAG_LAST      = 196;
   localparam int FLAG_UNCHECKED = 197;
+  localparam int FLAG_SPLIT_4X8 = 198;
+
+  // Lane count of the unit, from the compile line or from the RTL's own
+  // default, which is seen here when the RTL is read first. A netlist carries
+  // no define, and its workload is then held to the cycles of either size.
+`ifdef BVSP_LUMA_LANES
+  localparam int LUMA_LANES = `BVSP_LUMA_LANES;
+`else
+  localparam int LUMA_LANES = 0;
+`endif
 
   // ==========================================================================
   // Clocks, reset and run options
@@ -207,8 +217,9 @@ module bvsp_tb;
       return;
     end
     finished = 1'b1;
-    $display("test %s passed: %0d commands, %0d beats, %0d bursts, %0d register accesses, %0d resets, %0d cycles",
-             test_name, commands_accepted, beats_received, u_memory.next_serial, u_register.accesses, resets, cycle);
+    $display("test %s passed: %0d commands, %0d beats, %0d bursts, %0d register accesses, %0d resets, %0d cycles, m_axi_rready low for up to %0d cycles",
+             test_name, commands_accepted, beats_received, u_memory.next_serial, u_register.accesses, resets, cycle,
+             rready_low_max);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -316,6 +327,21 @@ module bvsp_tb;
     end
   endtask
 
+  // Cycles of the case on hits: an 8x4 region takes 4 cycles for each list
+  // at 16 lanes and a 4x8 region 8, and twice as many at 8 lanes.
+  function automatic int case_hit_cycles(input int lanes);
+    int total;
+    int lists;
+    total = 0;
+    for (int i = 0; i < case_commands; i++) begin
+      lists = int'(command_file[i + 1][62]) + int'(command_file[i + 1][63]);
+      for (int region = 0; region < command_regions(command_file[i + 1]); region++) begin
+        total += lists * (beat_file[first_beat[i] + 4 * region + 1][FLAG_SPLIT_4X8] ? 8 : 4) * 16 / lanes;
+      end
+    end
+    return total;
+  endfunction
+
   task automatic load_scene(input string name);
     for (int i = 0; i < 14; i++) begin
       scene_file[i] = '0;
@@ -402,6 +428,13 @@ module bvsp_tb;
   longint      mbist_hold_cycle    = -1;
   longint      mbist_done_cycle    = 0;
   longint      write_ack_cycle     = 0;
+
+  // m_axi_rready stays low for at most the read slots of the queued requests
+  localparam int RREADY_LOW_16 = 120;
+  localparam int RREADY_LOW_8  = 240;
+
+  int rready_low     = 0;
+  int rready_low_max = 0;
 
   // output stability
   bit           pred_waiting = 1'b0;
@@ -510,6 +543,7 @@ module bvsp_tb;
       expected.delete();
       presenting    = 1'b0;
       pred_waiting  = 1'b0;
+      rready_low    = 0;
       ack_before    = 1'b0;
       done_before   = 1'b0;
       mbist_in_test = 1'b0;
@@ -534,6 +568,14 @@ module bvsp_tb;
         mbist_hold_cycle = -1;
       end
       done_before = mbist_done;
+
+      // read data acceptance
+      rready_low     = m_axi_rready ? 0 : rready_low + 1;
+      rready_low_max = (rready_low > rready_low_max) ? rready_low : rready_low_max;
+      if (rready_low == ((LUMA_LANES == 16) ? RREADY_LOW_16 : RREADY_LOW_8) + 1) begin
+        error($sformatf("m_axi_rready low for over %0d cycles at %0d luma lanes: %s", rready_low - 1, LUMA_LANES,
+                        state_text()));
+      end
 
       // prediction output
       if (pred_waiting && (!pred_valid || pred_data !== held_data || pred_last !== held_last)) begin
@@ -857,6 +899,9 @@ module bvsp_tb;
     int     pass_beats;
     int     start_beats;
     int     hit_fills;
+    int     hit_cycles;
+    int     lanes;
+    string  source;
     real    rate;
 
     start_unit("scene_a");
@@ -885,12 +930,27 @@ module bvsp_tb;
     to_cycle = last_beat_cycle;
     $display("FIGURE workload_hits_to_ns %0.1f", $realtime);
     hit_fills = u_memory.bursts_accepted;
+    lanes     = LUMA_LANES;
+    source    = "";
+    if (lanes == 0) begin
+      lanes  = (to_cycle - from_cycle == longint'(3 * case_hit_cycles(8))) ? 8 : 16;
+      source = " (no define)";
+    end
+    hit_cycles = 3 * case_hit_cycles(lanes);
     rate = 3.0 * real'(case_regions) * 1000.0 / real'(to_cycle - from_cycle);
-    $display("workload on hits: %0d regions in %0d cycles, %0.2f cycles a region, %0d fills",
-             3 * case_regions, to_cycle - from_cycle, real'(to_cycle - from_cycle) / real'(3 * case_regions), hit_fills);
+    $display("workload on hits at %0d luma lanes%s: %0d regions in %0d cycles (%0d specified), %0.2f cycles a region, %0d fills",
+             lanes, source, 3 * case_regions, to_cycle - from_cycle, hit_cycles,
+             real'(to_cycle - from_cycle) / real'(3 * case_regions), hit_fills);
     $display("FIGURE bipred_regions_per_us %0.2f", rate);
     if (hit_fills != 0) begin
       error($sformatf("the passes on hits made %0d fills, although the window stays resident once read", hit_fills));
+    end
+
+    // Fewer cycles than specified mean that the unit has more lanes than the
+    // bench was built for (BVSP_LUMA_LANES).
+    if (to_cycle - from_cycle != longint'(hit_cycles)) begin
+      error($sformatf("the passes on hits took %0d cycles, where %0d luma lanes take %0d", to_cycle - from_cycle,
+                      lanes, hit_cycles));
     end
 
     // one pass from an empty cache at fixed memory latencies
@@ -1328,8 +1388,8 @@ module bvsp_tb;
   endtask
 
   // The reset comes at the first beat of a bi-predicted PU of four 8x4
-  // regions that hits throughout. Its read slots then still run for about
-  // three regions, so every luma lane is filtering at the first reset edge.
+  // regions that hits throughout. Its read slots then still run for three
+  // regions or more, so every luma lane is filtering at the first reset edge.
   // The first command after the reset is a PU whose first region is split
   // 4x8, in which lanes 4 to 7 of each row stay idle, and its samples must be
   // exact.
@@ -1747,6 +1807,39 @@ module bvsp_tb;
     wait_drained();
   endtask
 
+  // The last region of the case needs fills, and its fill beats wait behind
+  // the read slots of the sub-blocks queued ahead of it (up to 14), which
+  // hit. The regions before it are given twice, because at 16 lanes the slots
+  // drain one region a command nearly as fast as the intake issues them. The
+  // case must hold m_axi_rready low for most of the limit, or it no longer
+  // tests the limit.
+  task automatic directed_rready_limit();
+    int saved;
+    int reached;
+    int limit;
+    register_write(CONTROL, CONTROL_INVALIDATE);
+    u_memory.configure(2, 4, 0, 0, 0, 1'b1);
+    ready_varying       = 1'b0;
+    ready_percent       = 100;
+    command_gap_percent = 0;
+    load_case("rready");
+    queue_commands(0, case_commands - 1);
+    wait_drained();
+    saved          = rready_low_max;
+    rready_low_max = 0;
+    queue_commands(0, case_commands - 1);
+    queue_commands(0, case_commands);
+    wait_drained();
+    reached        = rready_low_max;
+    rready_low_max = (saved > reached) ? saved : reached;
+    limit          = (LUMA_LANES == 8) ? RREADY_LOW_8 : RREADY_LOW_16;
+    $display("m_axi_rready low for %0d cycles behind a full request queue, limit %0d", reached, limit);
+    if (3 * reached < 2 * limit) begin
+      error($sformatf("m_axi_rready was low for only %0d cycles behind a full request queue, under two thirds of %0d",
+                      reached, limit));
+    end
+  endtask
+
   task automatic target_wait(input int count);
     while (commands_accepted < count) begin
       @(posedge clk);
@@ -1770,6 +1863,7 @@ module bvsp_tb;
     ready_percent       = 50;
     directed_start_mid_command(1'b0, 0);
     directed_start_mid_command(1'b1, 12);
+    directed_rready_limit();
   endtask
 
   // ==========================================================================
@@ -1998,7 +2092,11 @@ module bvsp_tb;
     u_memory.seed(seed + 1000);
     u_memory.load("tests/cases/memory.hex");
     rst_n = (test_name == "reset") ? 1'b1 : 1'b0;
-    $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clk %0.3f ns, BVSP_LUMA_LANES %0d (0 when not defined)", test_name, seed, period_ns,
+             LUMA_LANES);
+    if (LUMA_LANES != 0 && LUMA_LANES != 8 && LUMA_LANES != 16) begin
+      finish_fail($sformatf("BVSP_LUMA_LANES is %0d, not 8 or 16", LUMA_LANES));
+    end
 
     case (test_name)
       "workload":    test_workload();

@@ -22,6 +22,7 @@ MEMORY_WORDS = 16384
 
 FLAG_LAST = 1
 FLAG_UNCHECKED = 2
+FLAG_SPLIT_4X8 = 4
 
 # ============================================================================
 # Output files
@@ -37,7 +38,9 @@ def write_hex(name, description, words, digits):
 def write_case(name, description, scene, commands, unchecked=()):
     """Commands and expected beats of one case. Each file starts with its count.
     Beats of the commands listed in unchecked carry sample values that the
-    specification leaves open, so only their count and last flag are checked."""
+    specification leaves open, so only their count and last flag are checked.
+    Every beat also carries its region's split, from which the bench forms the
+    cycles that the specification gives for the region on hits."""
     words = [command.encode() for command in commands]
     write_hex(f"{name}_commands.hex", f"{description}: count, then command words",
               [len(words)] + words, 16)
@@ -45,8 +48,9 @@ def write_case(name, description, scene, commands, unchecked=()):
     statistics = collections.Counter()
     for index, command in enumerate(commands):
         traces = []
-        for data, last in model.command_beats(scene, command, traces):
+        for number, (data, last) in enumerate(model.command_beats(scene, command, traces)):
             flags = (FLAG_LAST if last else 0) | (FLAG_UNCHECKED if index in unchecked else 0)
+            flags |= FLAG_SPLIT_4X8 if traces[number // 4].split == model.SPLIT_4X8 else 0
             beats.append((flags << 196) | data)
         for trace in traces:
             statistics["split 4x8" if trace.split else "split 8x4"] += 1
@@ -55,7 +59,8 @@ def write_case(name, description, scene, commands, unchecked=()):
                     statistics[f"fraction {disparity & 7}"] += 1
         statistics["regions"] += len(traces)
         statistics["bi-predicted regions"] += len(traces) if len(command.lists()) == 2 else 0
-    write_hex(f"{name}_expected.hex", f"{description}: count, then {{flags, beat}}, flags 1 last, 2 unchecked",
+    write_hex(f"{name}_expected.hex",
+              f"{description}: count, then {{flags, beat}}, flags 1 last, 2 unchecked, 4 region split 4x8",
               [len(beats)] + beats, 50)
     summary = ", ".join(f"{key} {statistics[key]}" for key in sorted(statistics))
     print(f"{name}: {len(commands)} commands, {len(beats)} beats; {summary}")
@@ -65,8 +70,12 @@ def write_case(name, description, scene, commands, unchecked=()):
 def write_expected(name, description, scene, commands):
     beats = []
     for command in commands:
-        beats += [((FLAG_LAST if last else 0) << 196) | data for data, last in model.command_beats(scene, command)]
-    write_hex(f"{name}_expected.hex", f"{description}: count, then {{flags, beat}}", [len(beats)] + beats, 50)
+        traces = []
+        for number, (data, last) in enumerate(model.command_beats(scene, command, traces)):
+            flags = (FLAG_LAST if last else 0) | (FLAG_SPLIT_4X8 if traces[number // 4].split == model.SPLIT_4X8 else 0)
+            beats.append((flags << 196) | data)
+    write_hex(f"{name}_expected.hex", f"{description}: count, then {{flags, beat}}, flags 1 last, 4 region split 4x8",
+              [len(beats)] + beats, 50)
 
 
 def write_table(name, description, table):
@@ -341,6 +350,36 @@ def lane_commands(scene):
     return [rows[0], firsts[0]]
 
 
+def rready_commands(scene):
+    """Eight bi-predicted regions split 4x8 that stay resident once read, then
+    the first of them again with views 2 and 3. Its depth hits and its texture
+    misses, so its fill beats arrive behind the read slots of a full request
+    queue."""
+    def command(x, y, views=(0, 1)):
+        return pu(x, y, 8, 8, dv_x=6, dv_y=0, depth_view=0, **bi(*views))
+
+    def split(x, y):
+        traces = []
+        model.command_beats(scene, command(x, y), traces)
+        return traces[0].split
+
+    def resident(commands):
+        texture, depth = resident_tiles(scene, commands)
+        ways = collections.Counter(((tile_y & 3), (tile_x & 7)) for _, tile_x, tile_y in texture)
+        lines = collections.Counter(((tile_y & 7), (tile_x & 7)) for _, tile_x, tile_y in depth)
+        return max(ways.values()) <= 4 and max(lines.values()) == 1
+
+    chosen = []
+    for y in range(8, scene.height - 8, 8):
+        for x in range(16, scene.width - 16, 8):
+            trial = chosen + [(x, y)]
+            if len(chosen) < 8 and split(x, y) == model.SPLIT_4X8 and \
+                    resident([command(*origin) for origin in trial] + [command(*trial[0], views=(2, 3))]):
+                chosen = trial
+    assert len(chosen) == 8, "too few resident 4x8 regions"
+    return [command(*origin) for origin in chosen] + [command(*chosen[0], views=(2, 3))]
+
+
 def resident_table():
     """Disparities of -17 to -76 quarter samples, so that no window of a region
     left of x = 128 reaches tile column 8, even with the chroma taps."""
@@ -503,6 +542,8 @@ def main():
                random_commands(rng, scene_a, 6, extreme=0, empty=0))
     write_case("dr7", "continuous commands across a memory test", scene_a,
                [random_command(rng, scene_a, extreme=0, empty=0) for _ in range(24)])
+
+    write_case("rready", "a fill behind the read slots of a full request queue", scene_a, rready_commands(scene_a))
 
     # every cache line, with a table of its own
     resident = model.Scene(scene_a.width, scene_a.height, scene_a.views, resident_table(),
