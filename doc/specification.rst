@@ -221,8 +221,8 @@ are instantiated only through the wrappers ``bvsp_sram``, ``bvsp_clock_gate`` an
 row is one region row of 8 samples. At 16 lanes a read slot filters two luma
 rows, and at 8 lanes one, so every throughput figure on hits halves at 8 lanes.
 There are ``LUMA_LANES / 2`` chroma lanes. The value is chosen after synthesis
-so that the synthesized cell count comes nearest 50,000 (section 13), and any
-other value stops elaboration. The top takes its default from the define
+so that the synthesized cell count comes nearest 50,000 (section 13). Any other
+value is an elaboration error of the top. The top takes its default from the define
 ``BVSP_LUMA_LANES``, which simulation can set, and synthesis sets the parameter
 from the flow configuration. The outline of section 10 was derived from the
 cell area at 16 lanes and stays frozen, and section 13 gives the utilization
