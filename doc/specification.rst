@@ -967,8 +967,8 @@ share, since the drops of the block and the SoC add. It is analysed with the
 sources on the M9 strap segments under the SoC's bump pads, whose pitch and size
 are SoC inputs given in the integration notes, not at every strap. Each macro is
 taken to draw 3 mW (an estimate, because the macro models carry no power), so
-the macros draw 51 mW, about 1.2 W/mm2 over the block and about 2.3 W/mm2 over
-the two macro rows (2 x 42 um x 267 um).
+the macros draw 51 mW, about 1.3 W/mm2 over the core and about 2.1 W/mm2 over
+the two macro rows (2 x 42 um x 287 um).
 
 12 Budgets
 ==========
