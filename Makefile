@@ -94,6 +94,17 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	$(call run,synth,yosys -c flow/synth.tcl)
 	@python3 flow/synth_report.py $(SYNTH_DIR)
 
+# Cells by part (table 18 of the specification), from a synthesis that keeps
+# the unit boundaries; outside the flow.
+UNITS_DIR := $(DESIGN_DIR)/synth_units
+
+.PHONY: unit-counts
+unit-counts:
+	@mkdir -p $(UNITS_DIR)
+	UNITS_DIR=$(UNITS_DIR) yosys -c flow/synth_units.tcl > $(UNITS_DIR)/synth_units.log 2>&1 \
+	    || { tail -n 40 $(UNITS_DIR)/synth_units.log; exit 1; }
+	python3 scripts/unit_counts.py $(UNITS_DIR)/stat.rpt
+
 # ------------------------------------------------------------------------------
 # Scan flop swap
 # ------------------------------------------------------------------------------

@@ -981,7 +981,8 @@ the plan's estimate at 16 lanes. The parts were counted in a second synthesis
 of commit bf1ecf9 with the flow's libraries, settings and commands, in which
 every unit keeps its module boundary (``read_slang --keep-hierarchy`` and the
 ``keep_hierarchy`` attribute on each unit, with the wrappers flattened into
-their units), read with ``stat -top bvsp``. Optimization does not cross the
+their units), read with ``stat -top bvsp``. ``make unit-counts`` repeats it
+(``flow/synth_units.tcl``, ``scripts/unit_counts.py``). Optimization does not cross the
 unit boundaries there, so that synthesis counts 9% (16 lanes) and 8% (8 lanes)
 more cells than the flow's flat synthesis, whose totals are given in the last
 rows. The shares are those of the hierarchical count. Hold buffers are added
