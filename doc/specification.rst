@@ -932,8 +932,10 @@ Routing follows in these steps:
    find stops it.
 5. Each endpoint still under 8 ps of hold at the fast corner in ``func`` or
    ``shift`` gets a BUFx2 ahead of its pin where the slow corner's setup
-   slack is at least 60 ps, and only the changed nets are routed again. With
-   no such endpoint the routed database stands. The 8 ps keep 6 ps for the
+   slack is at least 60 ps, and the changed nets get new guides from an
+   incremental global route. The detailed router then makes its passes over
+   the whole die again, which takes about as long as the first route. With no
+   such endpoint the routed database stands. The 8 ps keep 6 ps for the
    SoC's flat timing, which reads hold inside a block 4 to 6 ps worse than
    the block alone, and 2 ps for the difference between the flow's timer and
    sign-off.
