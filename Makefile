@@ -245,7 +245,7 @@ $(ROUTED_SPEF): $(ROUTE_DIR)/extract.md5
 	    EXTRACT_REPORT=$(ROUTE_DIR)/routed_timing.rpt openroad -exit flow/extract.tcl)
 
 $(ROUTE_DIR)/eco.md5: $(ROUTED_DB) $(ROUTED_SPEF) FORCE
-	$(call stamp,$(ROUTED_DB) $(ROUTED_SPEF) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/eco.tcl flow/eco_hold.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS ECO_HOLD_MARGIN_PS ROUTE_CORES)
+	$(call stamp,$(ROUTED_DB) $(ROUTED_SPEF) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/eco.tcl flow/eco_hold.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS ECO_HOLD_MARGIN_PS ECO_HOLD_BUFFERS ROUTE_CORES)
 
 # Two rounds of threshold-voltage swaps (flow/eco.tcl): the fast corner lists
 # the cells on its hold misses in each mode, the slow corner slows them where
@@ -254,7 +254,7 @@ $(ROUTE_DIR)/eco.md5: $(ROUTED_DB) $(ROUTED_SPEF) FORCE
 # under the hold margin at FF in either mode gets a buffer (flow/eco_hold.tcl),
 # routed at the router's thread count, and the result is extracted and timed
 # at FF in both modes and at SS.
-ECO_ENV := env ROUTED_SPEF=$(ROUTED_SPEF) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
+ECO_ENV := env ROUTED_SPEF=$(ROUTED_SPEF) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_HOLD_BUFFERS=$(ECO_HOLD_BUFFERS)
 
 $(ECO_DB): $(ROUTE_DIR)/eco.md5
 	$(call run,eco_collect_1,$(ECO_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast_1 ECO_IN=$(ROUTED_DB) \

@@ -72,3 +72,8 @@ export GR_HOLD_MARGIN_PS       ?= 14
 # the 10 ps uncertainty: the SoC's flat timing reads hold inside a block 4 to
 # 6 ps worse than the block alone, and the block must keep 6 ps for it.
 export ECO_HOLD_MARGIN_PS      ?= 8
+
+# With 0 the hold buffers of the routed database are left out and its
+# endpoints stay under the margin (run r014, after run r013's router stopped
+# on a pin without an access point).
+export ECO_HOLD_BUFFERS        ?= 1

@@ -128,8 +128,12 @@ switch -- $step {
         puts "eco_hold $name: endpoints to buffer: [llength $chosen], left for setup: $skipped"
 
         # With nothing to buffer, the routed database stands as it is and the
-        # router is not run again.
-        if {[llength $chosen] == 0} {
+        # router is not run again. ECO_HOLD_BUFFERS = 0 keeps it too, for a run
+        # that is to reach sign-off without this step.
+        if {[llength $chosen] == 0 || !$::env(ECO_HOLD_BUFFERS)} {
+            if {[llength $chosen] > 0} {
+                puts "eco_hold $name: buffers turned off, [llength $chosen] endpoints left under the margin"
+            }
             write_db $::env(ECO_OUT)
             return
         }
