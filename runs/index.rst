@@ -25,6 +25,7 @@ the stage reached does not produce.
    r010   2026-12-25  9acf465   sign-off    +12.0     0         +0.4    0         0       25,626
    r011   2026-12-25  4f3a589   gl. route   -4.4      -12.8     +10.0   0         --      25,635
    r012   2026-12-25  9ee31d8   views       --        --        --      --        --      --
+   r013   2026-12-25  bfcf9d9   eco         +20.1     0         +3.9    0         0       22,855
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -90,6 +91,12 @@ abstract and timing models and the new memory-test map, draws the floorplan
 picture, and runs the view check, which passes on them with 91 items and
 fails on damaged views. It runs no flow stage, so its row has no figures. Its
 record is r012_views_and_check.rst.
+
+Run r013 is the first layout at 8 lanes, on the outline derived again. It
+stopped in the hold-buffer stage on the routed database, where the detailed
+router made no headway on 2,291 spacing violations and ended on DRT-1231. Its
+WNS, TNS and hold are the flow's timer after extraction and the swaps, and its
+area is that after placement. Its record is r013_eight_lanes_first_layout.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
