@@ -130,65 +130,62 @@ switch -- $step {
         # With nothing to buffer, the routed database stands as it is and the
         # router is not run again. ECO_HOLD_BUFFERS = 0 keeps it too, for a run
         # that is to reach sign-off without this step.
-        if {[llength $chosen] == 0 || !$::env(ECO_HOLD_BUFFERS)} {
-            if {[llength $chosen] > 0} {
-                puts "eco_hold $name: buffers turned off, [llength $chosen] endpoints left under the margin"
+        if {[llength $chosen] > 0 && !$::env(ECO_HOLD_BUFFERS)} {
+            puts "eco_hold $name: buffers turned off, [llength $chosen] endpoints left under the margin"
+        }
+        if {[llength $chosen] > 0 && $::env(ECO_HOLD_BUFFERS)} {
+            # The rest of the placement stays where it is.
+            set moved_before {}
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend moved_before $inst
+                }
             }
-            write_db $::env(ECO_OUT)
-            return
-        }
 
-        # The rest of the placement stays where it is.
-        set moved_before {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend moved_before $inst
+            global_route -start_incremental
+
+            set inserted 0
+            set changed_nets {}
+            foreach pin $chosen {
+                set pin_name [get_full_name $pin]
+                set net [$pin net]
+                if {$net eq "" || $net eq "NULL"} {
+                    error "eco_hold $name: pin $pin_name is on no net"
+                }
+                set db_net [sta::sta_to_db_net $net]
+                set db_inst [sta::sta_to_db_inst [$pin instance]]
+                set box [$db_inst getBBox]
+                set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins [list $pin] \
+                    -location [list $x $y] -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+                lappend changed_nets $db_net
+                incr inserted
             }
-        }
+            puts "eco_hold $name: buffers inserted: $inserted"
 
-        global_route -start_incremental
-
-        set inserted 0
-        set changed_nets {}
-        foreach pin $chosen {
-            set pin_name [get_full_name $pin]
-            set net [$pin net]
-            if {$net eq "" || $net eq "NULL"} {
-                error "eco_hold $name: pin $pin_name is on no net"
+            detailed_placement
+            foreach inst $moved_before {
+                $inst setPlacementStatus PLACED
             }
-            set db_net [sta::sta_to_db_net $net]
-            set db_inst [sta::sta_to_db_inst [$pin instance]]
-            set box [$db_inst getBBox]
-            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-            insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins [list $pin] \
-                -location [list $x $y] -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
-            lappend changed_nets $db_net
-            incr inserted
-        }
-        puts "eco_hold $name: buffers inserted: $inserted"
+            check_placement -verbose
 
-        detailed_placement
-        foreach inst $moved_before {
-            $inst setPlacementStatus PLACED
-        }
-        check_placement -verbose
-
-        # The old wires of a net that lost a load would keep their branch to
-        # it, so they are rebuilt from new guides.
-        foreach db_net [lsort -unique $changed_nets] {
-            set wire [$db_net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+            # The old wires of a net that lost a load would keep their branch to
+            # it, so they are rebuilt from new guides.
+            foreach db_net [lsort -unique $changed_nets] {
+                set wire [$db_net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
             }
-        }
-        global_route -end_incremental
+            global_route -end_incremental
 
-        detailed_route \
-            -output_drc $out_dir/eco_hold_drc.rpt \
-            -droute_end_iter 64 \
-            -verbose 1
+            detailed_route \
+                -output_drc $out_dir/eco_hold_drc.rpt \
+                -droute_end_iter 64 \
+                -verbose 1
+        }
         write_db $::env(ECO_OUT)
     }
     report {
