@@ -39,9 +39,13 @@ set setup_needed 60.0
 set path_limit   5000
 set buffer_cell  BUFx2_ASAP7_75t_R
 
+# Extraction alone leaves the timer without wire parasitics, so the report
+# reads them back from the SPEF that it writes (run r014 timed no wires here).
 if {$step eq "report"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out_dir/eco_hold_$name.spef
+    read_spef $out_dir/eco_hold_$name.spef
 } else {
     read_spef $::env(ROUTED_SPEF)
 }
