@@ -6,9 +6,9 @@ BVSP unit integration notes
 =======
 
 The BVSP unit is one hard block, ``bvsp``, placed once in each of the SoC's two
-decoder pipelines. It is a 2:1 rectangle with its long side east-west, about
-267 um x 134 um at the planned cell area, and its outline is fixed at RTL
-freeze. Commands enter on the west edge from the motion-vector stage, AXI4 sits
+decoder pipelines. It is a 2:1 rectangle with its long side east-west,
+288.900 um x 143.640 um (41,497 um2), and its outline was fixed at RTL freeze
+with 8 luma lanes. Commands enter on the west edge from the motion-vector stage, AXI4 sits
 on the north edge towards the memory fabric, the prediction output leaves on
 the east edge to reconstruction, and the clock, reset, register port and test
 pins sit on the south edge. The block routes signals on M1 to M7 and offers
@@ -215,9 +215,9 @@ final database. Table 5 gives the chain lengths.
    item                        value
    ==========================  ====================
    chains                      8
-   flops in the chains         not yet stitched
-   longest and shortest chain  not yet stitched
-   lockup latches              not yet stitched
+   flops in the chains         14,677 (run r014)
+   longest and shortest chain  1,835 and 1,834 flops
+   lockup latches              none, every scan flop is on the rising edge of ``clk``
    ==========================  ====================
 
 8 Power
@@ -351,8 +351,8 @@ earlier at ``pred_valid`` at TT). Hold into the neighbours must therefore be
 timed flat, with the netlist, the parasitics and the mode's constraints of
 table 7. The paths inside the block need the same flat check, because flat
 timing can read hold a few ps worse than the block alone and the block's own
-hold margin at FF is small (in run r009, for example, +0.4 ps beyond the
-10 ps hold uncertainty, into a luma macro's write data).
+hold margin at FF is small (in run r014, +3.9 ps beyond the 10 ps hold
+uncertainty, into scan inputs of the output buffer).
 
 9.3 View check
 --------------
@@ -379,25 +379,27 @@ unparsed line or port group without an arc fails the check.
 
 The figures of the routed block that the SoC needs (outline, pin positions,
 insertion delay and skew per mode, worst IR drop per rail) are entered here
-from the flow runs. Table 9 gives those of run r009 (commit 7e874ad), the
-block's ``make signoff`` from a clean checkout that ended in SIGNOFF PASS; its
-open item is in the README. The pin positions are those of the LEF view
-that the run wrote; they follow the edges of Table 17 of the specification.
+from the flow runs. Table 9 gives those of run r014, the first layout at 8
+luma lanes, which ended in SIGNOFF PASS in all three modes with the hold
+buffers of the routed database left out. Its open item, the hold margin at
+FF, is in the README. The pin positions are those of the LEF view that the
+run wrote; they follow the edges of Table 17 of the specification.
 
-.. table:: Table 9  Figures of the routed block, run r009
+.. table:: Table 9  Figures of the routed block, run r014
 
    ===========================  ==============================================================
    figure                       value
    ===========================  ==============================================================
-   die                          298.188 um x 150.120 um (44,764 um2)
-   core                         296.028 um x 147.960 um
-   insertion delay, skew, SS    334.1 ps, 56.4 ps in func, mbist and shift
-   insertion delay, skew, TT    266.9 ps, 51.5 ps in func, mbist and shift
-   insertion delay, skew, FF    236.9 ps, 53.0 ps in func, mbist and shift
-   clock slew at TT             55.6 ps at the register clock pins
-   static IR drop               VDD 0.98% (6.87 mV), VSS 1.10% (7.73 mV), with the bump map
+   die                          288.900 um x 143.640 um (41,497 um2)
+   core                         286.740 um x 141.480 um
+   insertion delay, skew, SS    340.3 ps, 68.8 ps in func, mbist and shift
+   insertion delay, skew, TT    260.6 ps, 49.2 ps in func, mbist and shift
+   insertion delay, skew, FF    219.7 ps, 38.9 ps in func, mbist and shift
+   clock slew at TT             52.4 ps at the register clock pins, 49.5 ps at clock gates
+   hold at FF inside the block  +3.9 ps beyond the 10 ps uncertainty, into scan inputs
+   static IR drop               VDD 1.15% (8.08 mV), VSS 1.60% (11.2 mV), with the bump map
                                 of Table 6 and 3 mW a macro (estimates)
-   power at TT, workload        112.2 mW (estimate, typical-only macro model)
+   power at TT, workload        112.0 mW (estimate, typical-only macro model)
    ===========================  ==============================================================
 
 Insertion delay and skew are the project's own measure

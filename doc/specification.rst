@@ -1153,13 +1153,14 @@ multicycle path. SLVT cells are at most 25% of all cells.
 13 Measured figures
 ===================
 
-Table 22 gives the figures of the CI flow run r002 (in runs/, on
-commit af45b70) and of the first pass to GDS, run r003 (commit a6d4f27), both
-at 16 lanes. The synthesized rows instead come from the flow's synthesis of
-commit bf1ecf9 at 8 lanes, with the count at 16 lanes beside them. Synthesized
-cell counts come from Yosys on the SS libraries, before scan and hold repair.
-The clock figures of run r003 rest on global-routing estimates and on the
-typical-only macro model, so they are estimates.
+Table 22 gives the figures of run r014 (in runs/), the first layout at
+8 lanes, from a clean checkout of commit bfcf9d9 through routing and taken on
+at commit 5b4809b without the hold buffers of the routed database. The
+synthesized rows come from the flow's synthesis at 8 lanes, with the count at
+16 lanes beside them. Synthesized cell counts come from Yosys on the SS
+libraries, before scan and hold repair. Clock figures are the project's own
+check on the extracted database. Figures that rest on the typical-only macro
+model are estimates.
 
 .. table:: Table 22  Measured figures
 
@@ -1171,11 +1172,13 @@ typical-only macro model, so they are estimates.
    synthesized cell area                    9,563 um2 (11,275 um2 at 16 lanes), plus 11,696 um2 of macros (Liberty)
    ``LUMA_LANES``                           8 (16 builds and passes the bench)
    outline at 53% (width x height)          286.740 um x 141.480 um core, frozen at 8 lanes
-   scan chains                              8 chains of 1,973 flops
-   hold buffers added                       3,042 (2,419 after the tree, 623 at global routing)
-   standard cells after global routing      87,301, SLVT 10.62%
-   clock insertion at SS, FF, TT            412.2, 268.0 and 316.8 ps
-   clock skew at SS, FF, TT                 88.2, 61.1 and 65.1 ps
+   scan chains                              8 chains of 1,834 and 1,835 flops
+   hold buffers added                       4,993 (2,601 after the tree, 2,392 at global routing)
+   placed standard cells, final             75,141, SLVT 11.84%
+   clock insertion at SS, FF, TT            340.3, 219.7 and 260.6 ps
+   clock skew at SS, FF, TT                 68.8, 38.9 and 49.2 ps
+   clock gate CLK slew at TT                49.5 ps
+   setup at SS, hold at FF (sign-off)       +20.1 ps, +3.9 ps
    =======================================  ==========================================
 
 The synthesized count is 67,050 cells at 8 lanes and 80,674 at 16, 34% and 61%
@@ -1191,5 +1194,9 @@ lanes and 90.91 at 16, against the limit of 23.33 (bench of commit bf1ecf9).
 The outline of table 15 is derived again from the cell area at 8 lanes and
 frozen with the choice. The 16-lane outline (296.028 um x 147.960 um of core,
 44,764 um2 of die) is the ceiling that the limits of the specification set on
-the die area. The physical figures of table 22 are those of runs at 16 lanes
-until the first layout run at 8 lanes replaces them.
+the die area.
+
+Hold at FF is +3.9 ps in every mode, below the 6 ps that the block keeps for
+the SoC's flat timing (section 10, routing step 5). Five scan inputs stay
+under the 8 ps margin after the swaps, and run r014 left out the buffers of
+the routed database, whose routing stopped in run r013.

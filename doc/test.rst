@@ -53,25 +53,24 @@ flow swaps in after synthesis and stitches by location on the placed database.
 After the clock tree, each chain keeps its flops but takes the flops of one
 clock leaf in a row, so that most shift paths start and end on one leaf.
 There is no lockup latch, because every scan flop is on the rising edge of
-``clk``. Table 3 gives the
-chains of the current database.
+``clk``. Table 3 gives the chains of run r014.
 
 .. table:: Table 3  Scan chains
 
    =====  ===============  ================  ======  ==========================
    chain  input            output            length  inverted at ``scan_out``
    =====  ===============  ================  ======  ==========================
-   0      ``scan_in[0]``   ``scan_out[0]``   1,973   yes
-   1      ``scan_in[1]``   ``scan_out[1]``   1,973   yes
-   2      ``scan_in[2]``   ``scan_out[2]``   1,973   yes
-   3      ``scan_in[3]``   ``scan_out[3]``   1,973   yes
-   4      ``scan_in[4]``   ``scan_out[4]``   1,973   yes
-   5      ``scan_in[5]``   ``scan_out[5]``   1,973   yes
-   6      ``scan_in[6]``   ``scan_out[6]``   1,973   yes
-   7      ``scan_in[7]``   ``scan_out[7]``   1,973   yes
+   0      ``scan_in[0]``   ``scan_out[0]``   1,835   yes
+   1      ``scan_in[1]``   ``scan_out[1]``   1,835   yes
+   2      ``scan_in[2]``   ``scan_out[2]``   1,835   yes
+   3      ``scan_in[3]``   ``scan_out[3]``   1,835   yes
+   4      ``scan_in[4]``   ``scan_out[4]``   1,835   yes
+   5      ``scan_in[5]``   ``scan_out[5]``   1,834   no
+   6      ``scan_in[6]``   ``scan_out[6]``   1,834   no
+   7      ``scan_in[7]``   ``scan_out[7]``   1,834   no
    =====  ===============  ================  ======  ==========================
 
-The 15,784 scan flops are every flop of the unit but the two of the reset
+The 14,677 scan flops are every flop of the unit but the two of the reset
 synchronizer, which have an asynchronous clear and stay out of the chains.
 Chain lengths change only when the chains are stitched again, and the chain
 map of section 2.3 always gives the current ones.

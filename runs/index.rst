@@ -26,6 +26,7 @@ the stage reached does not produce.
    r011   2026-12-25  4f3a589   gl. route   -4.4      -12.8     +10.0   0         --      25,635
    r012   2026-12-25  9ee31d8   views       --        --        --      --        --      --
    r013   2026-12-25  bfcf9d9   eco         +20.1     0         +3.9    0         0       22,855
+   r014   2026-12-25  5b4809b   sign-off    +20.1     0         +3.9    0         0       22,855
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -97,6 +98,11 @@ stopped in the hold-buffer stage on the routed database, where the detailed
 router made no headway on 2,291 spacing violations and ended on DRT-1231. Its
 WNS, TNS and hold are the flow's timer after extraction and the swaps, and its
 area is that after placement. Its record is r013_eight_lanes_first_layout.rst.
+
+Run r014 takes r013's build on from the routed database with the hold
+buffers left out (``ECO_HOLD_BUFFERS=0``): SIGNOFF PASS in all three modes
+with every own check passing but the hold margin, +3.9 ps at FF against 6 ps.
+Its figures are sign-off's. Its record is r014_eight_lanes_signoff.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
