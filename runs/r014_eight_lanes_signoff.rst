@@ -76,6 +76,11 @@ the 8 ps that the swaps aim at, and the buffers that were to close them were
 left out. VSS reads more drop than VDD, because the outline holds 11 pad
 columns, and the east corner macros have the nearest VSS column 34 um away.
 
+A probe on r014's database swapped the five capturing registers of the
+scan inputs under 8 ps to SLVT in the flow's timer at FF: their hold fell
+from +3.9 to +2.4 ps at worst, since the faster register asks for more hold,
+so the capture side offers no fix.
+
 4 Not checked
 =============
 
