@@ -206,7 +206,7 @@ $(CTS_DB): $(CTS_DIR)/repair.md5
 # ------------------------------------------------------------------------------
 
 $(ROUTE_DIR)/inputs.md5: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/global_route.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS HOLD_MARGIN_PS GR_HOLD_MARGIN_PS)
+	$(call stamp,$(CTS_DB) $(SDC_FILE) constraints/shift.sdc constraints/common.tcl flow/global_route.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS HOLD_MARGIN_PS GR_HOLD_MARGIN_PS SCAN_HOLD_MARGIN_PS)
 
 # One session a corner and mode, each on its own global routes: slew, setup
 # and hold at the slow corner and hold at the fast one in func, then hold at
@@ -217,10 +217,11 @@ $(GLOBAL_ROUTE_DB): $(ROUTE_DIR)/inputs.md5
 	$(call run,global_route_slow,env CORNERS=slow GR_NAME=slow REPAIR_STEPS="design setup hold" \
 	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) GR_IN=$(CTS_DB) GR_OUT=$(ROUTE_DIR)/global_route_slow.odb \
 	    openroad -exit flow/global_route.tcl)
-	$(call run,global_route_fast,env CORNERS=fast GR_NAME=fast REPAIR_STEPS=hold \
+	$(call run,global_route_fast,env CORNERS=fast GR_NAME=fast REPAIR_STEPS="scan_hold hold" SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS) \
 	    HOLD_MARGIN_PS=$(GR_HOLD_MARGIN_PS) GR_IN=$(ROUTE_DIR)/global_route_slow.odb GR_OUT=$(ROUTE_DIR)/global_route_fast.odb \
 	    openroad -exit flow/global_route.tcl)
-	$(call run,global_route_fast_shift,env CORNERS=fast GR_NAME=fast_shift SDC_FILE=constraints/shift.sdc REPAIR_STEPS=hold \
+	$(call run,global_route_fast_shift,env CORNERS=fast GR_NAME=fast_shift SDC_FILE=constraints/shift.sdc REPAIR_STEPS="scan_hold hold" \
+	    SCAN_HOLD_MARGIN_PS=$(SCAN_HOLD_MARGIN_PS) \
 	    HOLD_MARGIN_PS=$(GR_HOLD_MARGIN_PS) GR_IN=$(ROUTE_DIR)/global_route_fast.odb \
 	    GR_OUT=$(ROUTE_DIR)/global_route_fast_shift.odb openroad -exit flow/global_route.tcl)
 	$(call run,global_route_slow_shift,env CORNERS=slow GR_NAME=slow_shift SDC_FILE=constraints/shift.sdc \

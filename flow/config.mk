@@ -68,12 +68,24 @@ export HOLD_MARGIN_PS          ?= 10
 # hold margin of the routed database get buffers there (flow/eco_hold.tcl).
 export GR_HOLD_MARGIN_PS       ?= 14
 
+# Scan inputs launched from another clock leaf or through a buffer read up to
+# 15.3 ps less hold at FF after routing than on the global-routing estimates
+# (run r013's database), and the swaps of the routed database cannot slow a
+# path with no logic on it: those under this margin at global routing take a
+# buffer there (flow/global_route.tcl, step scan_hold), so that they keep the
+# 8 ps of the routed database with the largest change seen.
+export SCAN_HOLD_MARGIN_PS     ?= 24
+
 # Hold kept at FF by the swaps and buffers on the routed database, beyond
 # the 10 ps uncertainty: the SoC's flat timing reads hold inside a block 4 to
 # 6 ps worse than the block alone, and the block must keep 6 ps for it.
 export ECO_HOLD_MARGIN_PS      ?= 8
 
-# With 0 the hold buffers of the routed database are left out and its
-# endpoints stay under the margin (run r014, after run r013's router stopped
-# on a pin without an access point).
-export ECO_HOLD_BUFFERS        ?= 1
+# With 1 each endpoint still under the margin after the swaps gets a buffer
+# on the routed database. Its detailed router did not converge in run r013
+# (2,291 M1 and M2 spacing violations over the whole die after two passes of
+# 17 minutes for five buffers, then DRT-1231 on nets it had not changed), so
+# the step is off: scan inputs get their margin before detailed routing
+# (SCAN_HOLD_MARGIN_PS), and the endpoints left under this margin are listed
+# by the step and judged by the hold-margin check of make signoff.
+export ECO_HOLD_BUFFERS        ?= 0

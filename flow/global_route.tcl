@@ -6,7 +6,8 @@
 # sign-off times them: in func with the slow corner it repairs slew, setup
 # and hold, with the fast one hold only, and in shift hold at the fast corner
 # and hold and setup at the slow one (GR_IN, GR_OUT, REPAIR_STEPS, SDC_FILE,
-# HOLD_MARGIN_PS). Estimates from global routing live only in the session
+# HOLD_MARGIN_PS). The fast sessions also buffer scan inputs launched from
+# another clock leaf (step scan_hold, SCAN_HOLD_MARGIN_PS). Estimates from global routing live only in the session
 # that routed, so each session routes again.
 read_db $::env(GR_IN)
 set ::clock_tree_built 1
@@ -89,6 +90,87 @@ set case_values [regexp -all -inline {set_case_analysis\s+(\d)\s+\[get_ports\s+(
 if {[regexp -all {set_case_analysis} $sdc_text] != [llength $case_values] / 3} {
     error "$::env(SDC_FILE): a set_case_analysis line is not of the form set_case_analysis VALUE \[get_ports NAME\]"
 }
+# A scan input (SI) is joined to the output of the register before it in the
+# chain, with no logic between, so the swaps on the routed database cannot
+# slow its path, and the routed clock moves its hold. On run r013's database,
+# 11,025 scan inputs whose launching register hangs on the same clock leaf
+# read at most 9.4 ps less hold at FF after routing than on these estimates,
+# and none ended under 8 ps. Those launched from another leaf (548) or through
+# a buffer (1,962) read up to 15.3 ps less, and five of them ended between
+# +3.9 and +8 ps, under the margin that the block keeps for the SoC. Each such
+# scan input under SCAN_HOLD_MARGIN_PS here takes a buffer ahead of its pin,
+# placed at its register, before detailed routing; the same-leaf ones keep
+# the margin of the repair. Shift setup has over 70 ps to spare at SS. The
+# step runs ahead of the session's hold repair, which then sees the buffers:
+# run after it, the 137 buffers of the shift session left two macro write
+# inputs at +7.3 ps on the estimates, against +13.1 ps without them.
+proc scan_launch_leaf {db_inst} {
+    # Clock net of the register that drives the instance's SI, or "" where a
+    # buffer, latch or port drives it.
+    set net [[$db_inst findITerm SI] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {![string match SDF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set clock_pin [$driver findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            return ""
+        }
+        set clock_net [$clock_pin getNet]
+        if {$clock_net eq "NULL"} {
+            return ""
+        }
+        return [$clock_net getName]
+    }
+    return ""
+}
+
+proc insert_scan_hold_buffers {margin session} {
+    # insert_buffer legalizes each buffer with the detailed placer, which
+    # divides by zero (SIGFPE in pointOffMacro) until a placement command of
+    # the session has set it up; the database is legal, so nothing moves.
+    detailed_placement
+    set chosen {}
+    set same_leaf 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        set pin [$path_end pin]
+        if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "SI"} {
+            continue
+        }
+        set db_inst [sta::sta_to_db_inst [$pin instance]]
+        set capture_pin [$db_inst findITerm CLK]
+        if {$capture_pin eq "NULL" || [$capture_pin getNet] eq "NULL"} {
+            error "scan hold: [get_full_name $pin] has no clock net"
+        }
+        if {[scan_launch_leaf $db_inst] eq [[$capture_pin getNet] getName]} {
+            incr same_leaf
+            continue
+        }
+        lappend chosen $pin
+    }
+    set inserted 0
+    foreach pin $chosen {
+        set db_inst [sta::sta_to_db_inst [$pin instance]]
+        set box [$db_inst getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+            -location [list $x $y] -buffer_name scan_hold_${session}_$inserted \
+            -net_name scan_hold_net_${session}_$inserted
+        incr inserted
+    }
+    puts "scan hold $session: scan inputs under $margin ps: [expr {$inserted + $same_leaf}],\
+ buffered $inserted, same clock leaf and left $same_leaf"
+}
+
 global_route -start_incremental
 foreach step $::env(REPAIR_STEPS) {
     switch -- $step {
@@ -108,6 +190,13 @@ foreach step $::env(REPAIR_STEPS) {
             set_dont_touch $macro_input_nets
             release_test_mode
             repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+            hold_test_mode
+            unset_dont_touch $macro_input_nets
+        }
+        scan_hold {
+            set_dont_touch $macro_input_nets
+            release_test_mode
+            insert_scan_hold_buffers $::env(SCAN_HOLD_MARGIN_PS) $::env(GR_NAME)
             hold_test_mode
             unset_dont_touch $macro_input_nets
         }

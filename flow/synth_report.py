@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -26,16 +27,37 @@ for line in (synth_dir / "stat.rpt").read_text().splitlines():
 if not cells:
     sys.exit("synth_report: no cell table in stat.rpt")
 
+# Yosys prints each row's area to three digits (17 macros read 11,700 um2
+# for 11,695.5), so areas come from the module's total, printed in full, less
+# the macros at the area of their Liberty view.
+total = re.search(r"Chip area for module '\\bvsp': ([\d.]+)", (synth_dir / "stat.rpt").read_text())
+if not total:
+    sys.exit("synth_report: no chip area for module bvsp in stat.rpt")
+macro_lib = Path(os.environ["PLATFORM_DIR"]) / "lib" / "NLDM" / "fakeram_256x64.lib"
+macro_area = re.search(r"^\s*area\s*:\s*([\d.]+)\s*;", macro_lib.read_text(), re.M)
+if not macro_area:
+    sys.exit(f"synth_report: no area in {macro_lib}")
+
+# stat.json as Yosys's tee writes it opens with the messages of the Liberty
+# reader: the JSON document that follows is kept alone, and its cell count
+# must equal the table's.
+stat_json = synth_dir / "stat.json"
+stat_lines = stat_json.read_text().splitlines()
+if "{" not in stat_lines:
+    sys.exit("synth_report: no JSON document in stat.json")
+stat = json.loads("\n".join(stat_lines[stat_lines.index("{"):]))
+json_cells = stat["design"]["num_cells"]
+if json_cells != sum(number for number, _ in cells.values()):
+    sys.exit(f"synth_report: stat.json counts {json_cells} cells, stat.rpt "
+             f"{sum(number for number, _ in cells.values())}")
+stat_json.write_text(json.dumps(stat, indent=2) + "\n")
+
 macros = {name: value for name, value in cells.items() if name.startswith("fakeram")}
 standard = {name: value for name, value in cells.items() if name not in macros}
 
 
 def count(selection):
     return sum(number for number, _ in selection.values())
-
-
-def area(selection):
-    return sum(value for _, value in selection.values())
 
 
 buffers = {name: value for name, value in standard.items() if name.startswith(("BUF", "HB"))}
@@ -52,8 +74,8 @@ summary = {
     "flops": count(flops),
     "clock_gates": count(gates),
     "macros": count(macros),
-    "cell_area_um2": round(area(standard), 3),
-    "macro_area_um2": round(area(macros), 3),
+    "cell_area_um2": round(float(total.group(1)) - count(macros) * float(macro_area.group(1)), 3),
+    "macro_area_um2": round(count(macros) * float(macro_area.group(1)), 3),
     "vt_pct": {vt: round(100.0 * number / count(standard), 2) for vt, number in vt_count.items()},
 }
 (synth_dir / "synth.json").write_text(json.dumps(summary, indent=2) + "\n")
