@@ -42,6 +42,11 @@ set setup_guard 5.0
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set path_limit  5000
 
+# Insertion delay of the specification and the part of it that the swaps of
+# clock cells keep free at the slow corner, in ps.
+set insertion_limit 350.0
+set insertion_guard 5.0
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
@@ -252,6 +257,59 @@ proc slow_down {names} {
     return $count
 }
 
+# Clock pins of registers and clock gates whose clock arrives later than the
+# threshold, latest first, as {arrival_ps pin}.
+proc late_clock_pins {threshold} {
+    set late {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF" && $arrival > $threshold} {
+            lappend late [list $arrival $pin]
+        }
+    }
+    return [lsort -real -decreasing -index 0 $late]
+}
+
+# The specification bounds the clock's insertion delay at 350 ps at every
+# corner. Run r015 read 350.3 ps at SS at five configuration registers behind
+# an RVT clock gate, whose tree was built before the scan inputs' buffers at
+# global routing moved cells around it. Each cell that drives the clock path
+# of a clock pin later than the limit less the guard takes the fastest
+# flavour of its layout; nothing moves and no wire changes, and the fast
+# corner of the next round lists any hold miss that the earlier clock makes.
+proc speed_up_late_clocks {limit guard} {
+    global faster
+    set sped 0
+    foreach entry [late_clock_pins [expr {$limit - $guard}]] {
+        lassign $entry arrival pin
+        set path_ends [find_timing_paths -to $pin -unconstrained -path_delay max]
+        if {[llength $path_ends] != 1} {
+            error "eco: no clock path to [get_full_name $pin]"
+        }
+        foreach point [get_property [lindex $path_ends 0] points] {
+            set point_pin [get_property $point pin]
+            if {[$point_pin is_top_level_port] || [get_property $point_pin direction] ne "output"} {
+                continue
+            }
+            set inst [point_inst $point]
+            if {$inst eq "NULL" || [$inst isFixed] || [llength [flavour_of $inst]] == 0} {
+                continue
+            }
+            lassign [flavour_of $inst] stem from
+            set options [dict get $faster $from]
+            if {[llength $options] && [swap_to $inst [lindex $options 0]]} {
+                puts "eco: clock cell [$inst getName] $from -> [lindex $options 0],\
+ on the clock of [get_full_name $pin] at [format %.1f $arrival] ps"
+                incr sped
+            }
+        }
+    }
+    set latest [lindex [late_clock_pins 0] 0]
+    puts "eco: clock cells sped up: $sped, latest clock pin\
+ [get_full_name [lindex $latest 1]] at [format %.1f [lindex $latest 0]] ps"
+    return $sped
+}
+
 # ------------------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------------------
@@ -291,6 +349,7 @@ switch -- $step {
             close $channel
         }
         set listed [lsort -unique $listed]
+        speed_up_late_clocks $insertion_limit $insertion_guard
         puts "eco $name: fast-corner hold cells slowed: [slow_down $listed] of [llength $listed]"
 
         set slow_cells [dict keys [hold_path_cells]]
