@@ -918,7 +918,14 @@ Routing follows in these steps:
    ``shift`` hold at the fast corner and hold and setup at the slow one, each
    in a session that routes again. Hold keeps 10 ps at the slow corner and
    14 ps at the fast one, because on run r009 the endpoints that ended under
-   8 ps after routing had read 5.8 ps more on the estimate on average.
+   8 ps after routing had read 5.8 ps more on the estimate on average. A scan
+   input joined to the register before it in the chain has no logic that the
+   swaps of step 4 could slow, and on run r013's database those launched from
+   another clock leaf or through a buffer read up to 15.3 ps less hold at FF
+   after routing than on the estimate (those launched from the same leaf
+   9.4 ps at most, and none ended under 8 ps). So each fast-corner session
+   first gives every such scan input under 24 ps a BUFx2 ahead of its pin,
+   placed at its register, and then repairs hold as above.
 2. Detailed routing runs alone at a fixed 12 threads, because it needs about
    30 GB and its result depends on the thread count.
 3. The routed database is extracted with the kit's one set of rules, which
@@ -929,16 +936,23 @@ Routing follows in these steps:
    registers among them, are slowed where the slow corner's setup allows,
    cells on setup misses and drivers of nets over the slew limit, registers
    among them, are sped up. A pin of the slew report that the step can't
-   find stops it.
-5. Each endpoint still under 8 ps of hold at the fast corner in ``func`` or
-   ``shift`` gets a BUFx2 ahead of its pin where the slow corner's setup
-   slack is at least 60 ps, and the changed nets get new guides from an
-   incremental global route. The detailed router then makes its passes over
-   the whole die again, which takes about as long as the first route. With no
-   such endpoint the routed database stands. The 8 ps keep 6 ps for the
-   SoC's flat timing, which reads hold inside a block 4 to 6 ps worse than
-   the block alone, and 2 ps for the difference between the flow's timer and
-   sign-off.
+   find stops it. First, each cell that drives the clock of a register or
+   clock gate arriving later than 345 ps at the slow corner takes the
+   fastest flavour of its layout, so that the insertion delay keeps 5 ps
+   under its 350 ps bound; in run r015 one RVT clock gate held five
+   configuration registers at 350.3 ps.
+5. The endpoints still under 8 ps of hold at the fast corner in ``func`` or
+   ``shift`` are listed. With ``ECO_HOLD_BUFFERS`` = 1 each gets a BUFx2
+   ahead of its pin where the slow corner's setup slack is at least 60 ps,
+   the changed nets get new guides from an incremental global route and the
+   detailed router makes its passes over the whole die again. That router
+   did not converge in run r013 (2,291 spacing violations on M1 and M2 after
+   two passes for five buffers, then DRT-1231), so the setting is 0 and the
+   routed database stands; the scan inputs of step 1 get their margin before
+   routing instead. The 8 ps keep 6 ps for the SoC's flat timing, which reads
+   hold inside a block 4 to 6 ps worse than the block alone, and 2 ps for the
+   difference between the flow's timer and sign-off; the hold-margin check of
+   ``make signoff`` requires the 6 ps of sign-off's own figures.
 6. Fill cells of each threshold flavor close the rows, and the database and
    DEF are written before any other extraction.
 
