@@ -215,7 +215,7 @@ through the specification at both lane counts. Table 3 gives its findings.
        registered as the table address. The path is budgeted beside table 20.
      - chain-length assertion in every bench run at 8 and 16 lanes, ``edges``
        run (third reads at the top and bottom rows), SS setup in the sign-off
-       of runs r009 (16 lanes) and r014 (8 lanes)
+       of runs r009 (16 lanes), r014 and r016 (8 lanes)
    * - R3-2
      - At 8 lanes the outline frozen from the 16-lane cell area starts well
        below 53% utilization.

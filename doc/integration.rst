@@ -215,7 +215,7 @@ final database. Table 5 gives the chain lengths.
    item                        value
    ==========================  ====================
    chains                      8
-   flops in the chains         14,677 (run r014)
+   flops in the chains         14,677 (run r016)
    longest and shortest chain  1,835 and 1,834 flops
    lockup latches              none, every scan flop is on the rising edge of ``clk``
    ==========================  ====================
@@ -351,8 +351,8 @@ earlier at ``pred_valid`` at TT). Hold into the neighbours must therefore be
 timed flat, with the netlist, the parasitics and the mode's constraints of
 table 7. The paths inside the block need the same flat check, because flat
 timing can read hold a few ps worse than the block alone and the block's own
-hold margin at FF is small (in run r014, +3.9 ps beyond the 10 ps hold
-uncertainty, into scan inputs of the output buffer).
+hold margin at FF is small (in run r016, +6.9 ps beyond the 10 ps hold
+uncertainty, into an address input of a chroma macro).
 
 9.3 View check
 --------------
@@ -379,25 +379,24 @@ unparsed line or port group without an arc fails the check.
 
 The figures of the routed block that the SoC needs (outline, pin positions,
 insertion delay and skew per mode, worst IR drop per rail) are entered here
-from the flow runs. Table 9 gives those of run r014, the first layout at 8
-luma lanes, which ended in SIGNOFF PASS in all three modes with the hold
-buffers of the routed database left out. Its open item, the hold margin at
-FF, is in the README. The pin positions are those of the LEF view that the
-run wrote; they follow the edges of Table 17 of the specification.
+from the flow runs. Table 9 gives those of run r016 at 8 luma lanes, which
+ended in SIGNOFF PASS in all three modes with every own check of the project
+passing. The pin positions are those of the LEF view that the run wrote; they
+follow the edges of Table 17 of the specification.
 
-.. table:: Table 9  Figures of the routed block, run r014
+.. table:: Table 9  Figures of the routed block, run r016
 
    ===========================  ==============================================================
    figure                       value
    ===========================  ==============================================================
    die                          288.900 um x 143.640 um (41,497 um2)
    core                         286.740 um x 141.480 um
-   insertion delay, skew, SS    340.3 ps, 68.8 ps in func, mbist and shift
-   insertion delay, skew, TT    260.6 ps, 49.2 ps in func, mbist and shift
-   insertion delay, skew, FF    219.7 ps, 38.9 ps in func, mbist and shift
-   clock slew at TT             52.4 ps at the register clock pins, 49.5 ps at clock gates
-   hold at FF inside the block  +3.9 ps beyond the 10 ps uncertainty, into scan inputs
-   static IR drop               VDD 1.15% (8.08 mV), VSS 1.60% (11.2 mV), with the bump map
+   insertion delay, skew, SS    326.5 ps, 56.1 ps in func, mbist and shift
+   insertion delay, skew, TT    256.8 ps, 46.4 ps in func, mbist and shift
+   insertion delay, skew, FF    221.3 ps, 41.4 ps in func, mbist and shift
+   clock slew at TT             52.9 ps at the register clock pins, 50.2 ps at clock gates
+   hold at FF inside the block  +6.9 ps beyond the 10 ps uncertainty, into a macro address input
+   static IR drop               VDD 1.22% (8.54 mV), VSS 1.60% (11.2 mV), with the bump map
                                 of Table 6 and 3 mW a macro (estimates)
    power at TT, workload        112.0 mW (estimate, typical-only macro model)
    ===========================  ==============================================================
@@ -405,3 +404,39 @@ run wrote; they follow the edges of Table 17 of the specification.
 Insertion delay and skew are the project's own measure
 (``scripts/check_clock_tree.py``) on the extracted database, from the clock
 pin to every register, clock gate, collar and macro clock pin.
+
+11 Open items and known weaknesses
+==================================
+
+Table 10 lists what the SoC should know beyond the figures of section 10.
+Each row says where the figure comes from; figures that rest on the
+typical-only macro model are estimates.
+
+.. table:: Table 10  Known weaknesses
+
+   ==================================  =========================================================================
+   item                                weakness and what the SoC does about it
+   ==================================  =========================================================================
+   macro timing, power and IR drop     ``fakeram_256x64`` has a typical view only, applied at every corner, so
+                                       paths into and out of the macros, the power and the IR drop are
+                                       estimates. Sign-off with the SRAM's own corner views is the SoC's.
+   timing model                        The clock-to-output arcs give the latest arrival only, and the model
+                                       carries no on-chip variation (section 9.2): time hold into and out of
+                                       the block flat, with the netlist, the SPEF and the mode's SDC.
+   hold inside the block               +6.9 ps beyond the 10 ps uncertainty at FF (run r016), which keeps the
+                                       6 ps that flat timing may read worse than the block alone, with 0.9 ps
+                                       to spare. The SoC's flat run should show it.
+   abstract                            The LEF has no antenna data, because the kit's technology LEF has no
+                                       antenna rules; rules that the SoC adds need the block's gate areas.
+   clock insertion and skew            326.5 ps and 56.1 ps at SS (run r016) against 350 and 80 ps, after one
+                                       clock gate was swapped to SLVT on the routed block; the tree as built
+                                       reached 350.3 ps there (run r015).
+   IR drop, VSS                        VSS reads more drop than VDD, because the east corner macros have the
+                                       nearest VSS column 34 um away with the assumed bump map (section 8).
+   size                                67,050 synthesized cells against the 50,000-cell estimate, for the
+                                       reasons of section 12.1 of the specification; the outline is derived
+                                       from it and stays under the die-area ceiling.
+   hold buffers on the routed block    The flow's stage that buffers the last hold endpoints on the routed
+                                       database is off, because its detailed router did not converge; hold
+                                       margin comes from the repairs before routing and from swaps after it.
+   ==================================  =========================================================================

@@ -1167,9 +1167,10 @@ multicycle path. SLVT cells are at most 25% of all cells.
 13 Measured figures
 ===================
 
-Table 22 gives the figures of run r014 (in runs/), the first layout at
-8 lanes, from a clean checkout of commit bfcf9d9 through routing and taken on
-at commit 5b4809b without the hold buffers of the routed database. The
+Table 22 gives the figures of run r016 (in runs/): ``make signoff`` in a
+clean checkout of commit 0204619 on the build of run r015, which ran from an
+empty build folder at commit 61013e8 and whose stages up to the routed
+database r016 found up to date. The
 synthesized rows come from the flow's synthesis at 8 lanes, with the count at
 16 lanes beside them. Synthesized cell counts come from Yosys on the SS
 libraries, before scan and hold repair. Clock figures are the project's own
@@ -1187,12 +1188,12 @@ model are estimates.
    ``LUMA_LANES``                           8 (16 builds and passes the bench)
    outline at 53% (width x height)          286.740 um x 141.480 um core, frozen at 8 lanes
    scan chains                              8 chains of 1,834 and 1,835 flops
-   hold buffers added                       4,993 (2,601 after the tree, 2,392 at global routing)
-   placed standard cells, final             75,141, SLVT 11.84%
-   clock insertion at SS, FF, TT            340.3, 219.7 and 260.6 ps
-   clock skew at SS, FF, TT                 68.8, 38.9 and 49.2 ps
-   clock gate CLK slew at TT                49.5 ps
-   setup at SS, hold at FF (sign-off)       +20.1 ps, +3.9 ps
+   hold buffers added                       5,805 (4,508 by the repairs, 1,297 on scan inputs, run r015)
+   placed standard cells, final             75,953, SLVT 11.72%
+   clock insertion at SS, FF, TT            326.5, 221.3 and 256.8 ps
+   clock skew at SS, FF, TT                 56.1, 41.4 and 46.4 ps
+   clock gate CLK slew at TT                50.2 ps
+   setup at SS, hold at FF (sign-off)       +15.4 ps, +6.9 ps
    =======================================  ==========================================
 
 The synthesized count is 67,050 cells at 8 lanes and 80,674 at 16, 34% and 61%
@@ -1210,7 +1211,10 @@ frozen with the choice. The 16-lane outline (296.028 um x 147.960 um of core,
 44,764 um2 of die) is the ceiling that the limits of the specification set on
 the die area.
 
-Hold at FF is +3.9 ps in every mode, below the 6 ps that the block keeps for
-the SoC's flat timing (section 10, routing step 5). Five scan inputs stay
-under the 8 ps margin after the swaps, and run r014 left out the buffers of
-the routed database, whose routing stopped in run r013.
+Hold at FF is +6.9 ps in every mode, above the 6 ps that the block keeps for
+the SoC's flat timing (section 10, routing step 5). The scan inputs buffered
+at global routing (routing step 1) end above 8 ps; the two endpoints under
+8 ps are macro inputs at +6.9 and +7.8 ps, whose paths are of the slowest
+flavour but for their launching registers, which setup keeps as they are.
+Run r015 read 350.3 ps of insertion at SS behind one RVT clock gate; the
+clock swap of routing step 4 brings it to 326.5 ps in run r016.

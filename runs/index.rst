@@ -27,6 +27,8 @@ the stage reached does not produce.
    r012   2026-12-25  9ee31d8   views       --        --        --      --        --      --
    r013   2026-12-25  bfcf9d9   eco         +20.1     0         +3.9    0         0       22,855
    r014   2026-12-25  5b4809b   sign-off    +20.1     0         +3.9    0         0       22,855
+   r015   2026-12-25  61013e8   sign-off    +15.4     0         +6.9    0         0       22,855
+   r016   2026-12-25  0204619   sign-off    +15.4     0         +6.9    0         0       22,855
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -103,6 +105,21 @@ Run r014 takes r013's build on from the routed database with the hold
 buffers left out (``ECO_HOLD_BUFFERS=0``): SIGNOFF PASS in all three modes
 with every own check passing but the hold margin, +3.9 ps at FF against 6 ps.
 Its figures are sign-off's. Its record is r014_eight_lanes_signoff.rst.
+
+Run r015 is ``make signoff`` from a clean checkout of commit 61013e8 with an
+empty build folder. Scan inputs launched from another clock leaf or through a
+buffer take a hold buffer at global routing when under 24 ps at FF: SIGNOFF
+PASS in all three modes and the hold margin met at +6.9 ps at FF, with every
+own check passing but the clock check, whose insertion at SS read 350.3 ps
+against 350. Its figures are sign-off's and its area that after placement.
+Its record is r015_scan_hold_margin.rst.
+
+Run r016 takes r015's clone and build on at commit 0204619, which swaps the
+RVT clock gate of the five late registers to SLVT on the routed database:
+``make signoff`` began at the swaps, since no earlier stage's inputs had
+changed, and ended in SIGNOFF PASS with every own check passing (insertion
+326.5 ps at SS, hold margin +6.9 ps). Its figures are sign-off's. Its record
+is r016_clock_gate_swap.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
