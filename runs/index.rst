@@ -118,8 +118,9 @@ Run r016 takes r015's clone and build on at commit 0204619, which swaps the
 RVT clock gate of the five late registers to SLVT on the routed database:
 ``make signoff`` began at the swaps, since no earlier stage's inputs had
 changed, and ended in SIGNOFF PASS with every own check passing (insertion
-326.5 ps at SS, hold margin +6.9 ps). Its figures are sign-off's. Its record
-is r016_clock_gate_swap.rst.
+326.5 ps at SS, hold margin +6.9 ps); ``signoff run --release`` on its build
+then passed too. Its figures are sign-off's. Its record is
+r016_clock_gate_swap.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need

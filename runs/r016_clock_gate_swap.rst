@@ -83,5 +83,9 @@ violations.
 
 - The run did not start from an empty build; the stages up to the routed
   database are run r015's.
-- ``signoff run --release`` was run on this build afterwards; its result is
-  in the runs table.
+- ``signoff run signoff/bvsp.toml --release`` ran afterwards in the same
+  clone and build with the figures that this run recorded (20:21 to 20:45,
+  23 minutes 39 seconds): ``SIGNOFF PASS bvsp: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults``, the record of figures now
+  compared. It does not make release 1.0, whose run starts from an empty
+  build folder.
