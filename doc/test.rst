@@ -338,15 +338,15 @@ the RTL default only, and the unit testbenches. Table 9 gives the parts.
 
 .. table:: Table 9  Testbench runs in CI
 
-   ==============  ====================  ==============================================================
-   lane count      target                checks
-   ==============  ====================  ==============================================================
-   RTL default     ``make bench``        ``signoff run --only lock,design,bench,mutants,coverage``: the
-                                         11 runs of ``design.json``, coverage and the mutant draw
-   the other one   ``make bench-other``  the same 11 runs, without mutants or coverage
-   both            ``make unit-tests``   the unit testbenches of section 6 at 8 and 16 lanes
-   both            ``make unit-mutants`` the hand-applied mutants of table 12, each of which must fail
-   ==============  ====================  ==============================================================
+   ==============  =====================  ==============================================================
+   lane count      target                 checks
+   ==============  =====================  ==============================================================
+   RTL default     ``make bench``         ``signoff run --only lock,design,bench,mutants,coverage``: the
+                                          11 runs of ``design.json``, coverage and the mutant draw
+   the other one   ``make bench-other``   the same 11 runs, without mutants or coverage
+   both            ``make unit-tests``    the unit testbenches of section 6 at 8 and 16 lanes
+   both            ``make unit-mutants``  the hand-applied mutants of table 12, each of which must fail
+   ==============  =====================  ==============================================================
 
 ``make bench-other`` runs ``tb/run_bench.py --lanes other``. The script reads
 the RTL default from the ``define`` of ``BVSP_LUMA_LANES`` in the RTL and takes
