@@ -33,26 +33,26 @@ Table 1 gives the stage times.
 
 .. table:: Table 1  Stage times, run r005
 
-   ===================  ========  ======================================================
-   stage                seconds   note
-   ===================  ========  ======================================================
-   synthesis            356
-   scan swap            22
-   floorplan, pins      36
-   power grid           184
-   global placement     1,044
-   scan stitching       14
-   placement, repair    251       257 input and 282 output port buffers inserted
-   clock tree           419
-   scan reordering      21
-   repair, slow         226       slew and setup, both corners in one session
-   hold, fast           103       2,695 hold buffers
-   hold and setup, slow 84        none needed
-   setup, shift         95        rst_n to reg_ack from -113.8 ps to +37.8 ps
-   global route, slow   259       slew, setup, hold at the slow corner
-   global route, fast   163       84 hold buffers at the fast corner
-   detailed routing     (stopped) 3 h 3 min, in its second pass
-   ===================  ========  ======================================================
+   ====================  =========  ======================================================
+   stage                 seconds    note
+   ====================  =========  ======================================================
+   synthesis             356
+   scan swap             22
+   floorplan, pins       36
+   power grid            184
+   global placement      1,044
+   scan stitching        14
+   placement, repair     251        257 input and 282 output port buffers inserted
+   clock tree            419
+   scan reordering       21
+   repair, slow          226        slew and setup, both corners in one session
+   hold, fast            103        2,695 hold buffers
+   hold and setup, slow  84         none needed
+   setup, shift          95         rst_n to reg_ack from -113.8 ps to +37.8 ps
+   global route, slow    259        slew, setup, hold at the slow corner
+   global route, fast    163        84 hold buffers at the fast corner
+   detailed routing      (stopped)  3 h 3 min, in its second pass
+   ====================  =========  ======================================================
 
 3 Clock tree
 ============
