@@ -102,16 +102,16 @@ wire length (780 mm). Table 3 compares the first passes by kind.
 
 .. table:: Table 3  First-pass violations by kind and layer, r005 against r004
 
-   ================  ============  ============  ============  ============
-   kind              M2            M3            M4            V3, V4
-   ================  ============  ============  ============  ============
-   metal spacing     4,279 (423)   5,569 (1,244) 1,750 (779)   --
-   short             1,734 (993)   1,666 (367)   1,009 (539)   82 (92)
-   end-of-line       10,093        1,030         1,326         --
-                     (7,478)       (710)         (917)
-   recheck           4,452 (4,478) 2,910 (2,709) 1,084 (840)   --
-   cut spacing       --            --            --            1,277 (866)
-   ================  ============  ============  ============  ============
+   ================  =============  =============  =============  ============
+   kind              M2             M3             M4             V3, V4
+   ================  =============  =============  =============  ============
+   metal spacing     4,279 (423)    5,569 (1,244)  1,750 (779)    --
+   short             1,734 (993)    1,666 (367)    1,009 (539)    82 (92)
+   end-of-line       10,093         1,030          1,326          --
+                     (7,478)        (710)          (917)
+   recheck           4,452 (4,478)  2,910 (2,709)  1,084 (840)    --
+   cut spacing       --             --             --             1,277 (866)
+   ================  =============  =============  =============  ============
 
 The second pass stood at 13,142 violations at 90% after 1 hour 42 minutes
 (r004's second pass ended at 2,476). The run was stopped there at about 14:50,
