@@ -215,7 +215,7 @@ final database. Table 5 gives the chain lengths.
    item                        value
    ==========================  ====================
    chains                      8
-   flops in the chains         14,677 (run r016)
+   flops in the chains         14,677 (run r017)
    longest and shortest chain  1,835 and 1,834 flops
    lockup latches              none, every scan flop is on the rising edge of ``clk``
    ==========================  ====================
@@ -351,7 +351,7 @@ earlier at ``pred_valid`` at TT). Hold into the neighbours must therefore be
 timed flat, with the netlist, the parasitics and the mode's constraints of
 table 7. The paths inside the block need the same flat check, because flat
 timing can read hold a few ps worse than the block alone and the block's own
-hold margin at FF is small (in run r016, +6.9 ps beyond the 10 ps hold
+hold margin at FF is small (in run r017, +6.9 ps beyond the 10 ps hold
 uncertainty, into an address input of a chroma macro).
 
 9.3 View check
@@ -379,12 +379,12 @@ unparsed line or port group without an arc fails the check.
 
 The figures of the routed block that the SoC needs (outline, pin positions,
 insertion delay and skew per mode, worst IR drop per rail) are entered here
-from the flow runs. Table 9 gives those of run r016 at 8 luma lanes, which
-ended in SIGNOFF PASS in all three modes with every own check of the project
+from the flow runs. Table 9 gives those of run r017 at 8 luma lanes, release
+1.0 (commit 1b74b70, tag ``v1.0``), which ended in SIGNOFF PASS in all three modes with every own check of the project
 passing. The pin positions are those of the LEF view that the run wrote; they
 follow the edges of Table 17 of the specification.
 
-.. table:: Table 9  Figures of the routed block, run r016
+.. table:: Table 9  Figures of the routed block, run r017
 
    ===========================  ==============================================================
    figure                       value
@@ -423,14 +423,14 @@ typical-only macro model are estimates.
    timing model                        The clock-to-output arcs give the latest arrival only, and the model
                                        carries no on-chip variation (section 9.2): time hold into and out of
                                        the block flat, with the netlist, the SPEF and the mode's SDC.
-   hold inside the block               +6.9 ps beyond the 10 ps uncertainty at FF (run r016), which keeps the
+   hold inside the block               +6.9 ps beyond the 10 ps uncertainty at FF (run r017), which keeps the
                                        6 ps that flat timing may read worse than the block alone, with 0.9 ps
                                        to spare. The SoC's flat run should show it.
    abstract                            The LEF has no antenna data, because the kit's technology LEF has no
                                        antenna rules; rules that the SoC adds need the block's gate areas.
-   clock insertion and skew            326.5 ps and 56.1 ps at SS (run r016) against 350 and 80 ps, after one
+   clock insertion and skew            326.5 ps and 56.1 ps at SS (run r017) against 350 and 80 ps, after one
                                        clock gate was swapped to SLVT on the routed block; the tree as built
-                                       reached 350.3 ps there (run r015).
+                                       reached 350.3 ps there (runs r015, r017).
    IR drop, VSS                        VSS reads more drop than VDD, because the east corner macros have the
                                        nearest VSS column 34 um away with the assumed bump map (section 8).
    size                                67,050 synthesized cells against the 50,000-cell estimate, for the

@@ -1167,11 +1167,9 @@ multicycle path. SLVT cells are at most 25% of all cells.
 13 Measured figures
 ===================
 
-Table 22 gives the figures of run r016 (in runs/): ``make signoff`` in a
-clean checkout of commit 0204619 on the build of run r015, which ran from an
-empty build folder at commit 61013e8 and whose stages up to the routed
-database r016 found up to date. The
-synthesized rows come from the flow's synthesis at 8 lanes, with the count at
+Table 22 gives the figures of run r017 (in runs/), release 1.0: ``make
+signoff`` from a clean checkout of commit 1b74b70 with an empty build folder.
+The synthesized rows come from the flow's synthesis at 8 lanes, with the count at
 16 lanes beside them. Synthesized cell counts come from Yosys on the SS
 libraries, before scan and hold repair. Clock figures are the project's own
 check on the extracted database. Figures that rest on the typical-only macro
@@ -1188,7 +1186,7 @@ model are estimates.
    ``LUMA_LANES``                           8 (16 builds and passes the bench)
    outline at 53% (width x height)          286.740 um x 141.480 um core, frozen at 8 lanes
    scan chains                              8 chains of 1,834 and 1,835 flops
-   hold buffers added                       5,805 (4,508 by the repairs, 1,297 on scan inputs, run r015)
+   hold buffers added                       5,805 (4,508 by the repairs, 1,297 on scan inputs)
    placed standard cells, final             75,953, SLVT 11.72%
    clock insertion at SS, FF, TT            326.5, 221.3 and 256.8 ps
    clock skew at SS, FF, TT                 56.1, 41.4 and 46.4 ps
@@ -1217,4 +1215,4 @@ at global routing (routing step 1) end above 8 ps; the two endpoints under
 8 ps are macro inputs at +6.9 and +7.8 ps, whose paths are of the slowest
 flavour but for their launching registers, which setup keeps as they are.
 Run r015 read 350.3 ps of insertion at SS behind one RVT clock gate; the
-clock swap of routing step 4 brings it to 326.5 ps in run r016.
+clock swap of routing step 4 brings it to 326.5 ps in runs r016 and r017.

@@ -53,8 +53,8 @@ flow swaps in after synthesis and stitches by location on the placed database.
 After the clock tree, each chain keeps its flops but takes the flops of one
 clock leaf in a row, so that most shift paths start and end on one leaf.
 There is no lockup latch, because every scan flop is on the rising edge of
-``clk``. Table 3 gives the chains of run r016 (those of run r014 were the
-same).
+``clk``. Table 3 gives the chains of run r017 (those of runs r014 and r016 were
+the same).
 
 .. table:: Table 3  Scan chains
 

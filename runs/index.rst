@@ -29,6 +29,7 @@ the stage reached does not produce.
    r014   2026-12-25  5b4809b   sign-off    +20.1     0         +3.9    0         0       22,855
    r015   2026-12-25  61013e8   sign-off    +15.4     0         +6.9    0         0       22,855
    r016   2026-12-25  0204619   sign-off    +15.4     0         +6.9    0         0       22,855
+   r017   2026-12-25  1b74b70   release     +15.4     0         +6.9    0         0       22,855
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -121,6 +122,13 @@ changed, and ended in SIGNOFF PASS with every own check passing (insertion
 326.5 ps at SS, hold margin +6.9 ps); ``signoff run --release`` on its build
 then passed too. Its figures are sign-off's. Its record is
 r016_clock_gate_swap.rst.
+
+Run r017 is release 1.0: ``make signoff`` from a clean checkout of commit
+1b74b70 with an empty build folder, 142 minutes, ending in SIGNOFF PASS in
+all three modes with every own check passing, and then ``signoff run
+signoff/bvsp.toml --release`` on its build, which passed. It repeats run r016
+in every figure; commit 1b74b70 carries the tag ``v1.0``. Its record is
+r017_release_1_0.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
