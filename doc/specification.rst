@@ -1205,9 +1205,10 @@ workload run measures 45.45 bi-predicted regions a microsecond on hits at 8
 lanes and 90.91 at 16, against the limit of 23.33 (bench of commit bf1ecf9).
 
 The outline of table 15 is derived again from the cell area at 8 lanes and
-frozen with the choice. The 16-lane outline (296.028 um x 147.960 um of core,
-44,764 um2 of die) is the ceiling that the limits of the specification set on
-the die area.
+frozen with the choice. The limits of the specification now set the die area
+at most at that frozen outline, 41,498 um2 (288.900 um x 143.640 um of die);
+they first set it at the 16-lane outline (296.028 um x 147.960 um of core,
+44,764 um2 of die).
 
 Hold at FF is +6.9 ps in every mode, above the 6 ps that the block keeps for
 the SoC's flat timing (section 10, routing step 5). The scan inputs buffered

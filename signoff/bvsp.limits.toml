@@ -76,7 +76,8 @@ min    = 23.33
 figure = "bench_mbist_cycles"
 max    = 19999
 
-# outline fixed at RTL freeze from 53% starting utilization, 2:1
+# outline fixed at RTL freeze from 53% starting utilization, 2:1,
+# at 8 luma lanes (288.900 um x 143.640 um die)
 [[goal]]
 figure = "die_area_um2"
-max    = 44764
+max    = 41498
