@@ -84,6 +84,28 @@ endef
 FORCE:
 
 # ------------------------------------------------------------------------------
+# Sources of release 1.1
+# ------------------------------------------------------------------------------
+
+# The frozen design's sources build release 1.0's database (the start of the
+# ECO). The change of release 1.1 is kept as patches in eco/, which
+# scripts/eco_source.sh applies to a copy, and the benches and sign-off read
+# that copy.
+ECO_DIR    := $(BUILD_DIR)/eco
+ECO_SRC    := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_INPUTS  = $(sort $(shell find rtl tb model tests scripts signoff constraints eco -type f 2>/dev/null)) design.json
+
+$(ECO_DIR)/source.md5: FORCE
+	$(call stamp,$(ECO_INPUTS),)
+
+$(ECO_DESIGN): $(ECO_DIR)/source.md5
+	scripts/eco_source.sh $(ECO_SRC) $@
+
+.PHONY: eco-source
+eco-source: $(ECO_DESIGN)
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
@@ -398,28 +420,28 @@ check-floorplan: $(PLACED_DB)
 model:
 	$(MAKE) -C murphi model
 
-bench:
+bench: $(ECO_DESIGN)
 	signoff run signoff/bvsp.toml -j $(BENCH_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff-bench
 
 # The bench at the lane count that the RTL default does not build, every run
 # of design.json without mutants or coverage. OTHER_LANES may also be 8 or 16.
 OTHER_LANES ?= other
 
-bench-other:
-	python3 tb/run_bench.py --lanes $(OTHER_LANES) --jobs $(BENCH_CORES) --out $(BUILD_DIR)/bench-other
+bench-other: $(ECO_DESIGN)
+	python3 $(ECO_SRC)/tb/run_bench.py --lanes $(OTHER_LANES) --jobs $(BENCH_CORES) --out $(BUILD_DIR)/bench-other
 
 early: $(PLACED_DB)
 	signoff run signoff/bvsp.toml -j $(NUM_CORES) --early $(PLACED_DB)
 
-four-state:
-	tb/four_state/run.sh $(BUILD_DIR)/four_state
+four-state: $(ECO_DESIGN)
+	$(ECO_SRC)/tb/four_state/run.sh $(BUILD_DIR)/four_state $(ECO_SRC)
 
-unit-tests:
-	tb/units/run.sh $(BUILD_DIR)/units
+unit-tests: $(ECO_DESIGN)
+	$(ECO_SRC)/tb/units/run.sh $(BUILD_DIR)/units
 
 # Each mutant of tests/cases/mutants must fail the unit tests named for it.
-unit-mutants:
-	tb/units/mutants.sh $(BUILD_DIR)/unit_mutants
+unit-mutants: $(ECO_DESIGN)
+	$(ECO_SRC)/tb/units/mutants.sh $(BUILD_DIR)/unit_mutants
 
 # The benches run one after another in a single job beside the flow, so with
 # make -j 2 the flow never waits for a job slot, and at most NUM_CORES plus

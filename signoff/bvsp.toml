@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include = "signoff/bvsp.limits.toml"
-design  = "design.json"
+design  = "build/eco/design.json"
 
 # 88,000 cells, 539,000 fill cells and 17 macros: every tool gets three
 # times its default time-out.
