@@ -345,7 +345,7 @@ the RTL default only, and the unit testbenches. Table 9 gives the parts.
                                           11 runs of ``design.json``, coverage and the mutant draw
    the other one   ``make bench-other``   the same 11 runs, without mutants or coverage
    both            ``make unit-tests``    the unit testbenches of section 6 at 8 and 16 lanes
-   both            ``make unit-mutants``  the hand-applied mutants of table 12, each of which must fail
+   both            ``make unit-mutants``  the hand-applied mutants of table 14, each of which must fail
    ==============  =====================  ==============================================================
 
 ``make bench-other`` runs ``tb/run_bench.py --lanes other``. The script reads
@@ -369,24 +369,88 @@ The flow synthesizes ``LUMA_LANES`` of ``flow/config.mk``, which should equal
 the RTL default, so that the gate-level runs of sign-off test the size that
 the RTL runs test.
 
+5.3 Texture statistics
+----------------------
+
+The testbench reads TEXTURE_PROBES (0x060) and TEXTURE_MISSES (0x064) through
+the register port after the commands of each part of a case, once STATUS.BUSY
+reads 0. Each part is counted from the reset or the CLEAR_STATISTICS write
+before it. TEXTURE_PROBES must equal the probes of
+``tests/cases/NAME_statistics.hex``, and TEXTURE_MISSES must lie between its
+fewest and most misses, which are equal where the model fixes the count. The
+file is required for the workload and random cases, and a missing or malformed
+file fails the run. The other cases are held to their file where one exists.
+
+A miss allocates a texture line, whose fill is one luma and one chroma burst.
+TEXTURE_MISSES must therefore also equal the ARID 1 bursts and the ARID 2
+bursts taken at the AXI port since the same reset or clear, in every part that
+is read. This holds the misses exactly, although the line that a miss evicts
+depends on the pins of queued requests and so on the random stalls. Table 10
+gives the checks and the runs that make them. No check reaches inside the
+unit, so every run also passes on a netlist.
+
+.. table:: Table 10  Checks of the texture statistics
+
+   ==========================================================================  ===========================
+   check                                                                       runs
+   ==========================================================================  ===========================
+   Both counts read 0 after reset and start-up, so reset clears them and the   workload, random,
+   size, base, table and INVALIDATE writes count nothing.                      registers
+   Probes exact and misses within the file's range, for the warm-up pass, the  workload, random
+   two passes from an empty cache and both parts of each random case.
+   Misses equal the luma and the chroma bursts of each part read, and never    workload, random, mbist,
+   exceed the probes.                                                          edges, resident
+   The same commands probe the same tiles. Four passes on hits give four       workload, resident
+   times the probes of one pass and no miss, and each pass of the resident
+   case gives the probes of its first, with no miss in its last.
+   CLEAR_STATISTICS alone reads back 0 at idle and leaves the cache valid.     workload, random, edges,
+                                                                               resident
+   CLEAR_STATISTICS with INVALIDATE clears both counts and the cache.          workload
+   CLEAR_STATISTICS with INVALIDATE and MBIST_START clears both counts, and    mbist
+   the memory test still passes.
+   CONTROL writes of 0x00000000 and 0xFFFFFFF8, and writes of the inverted     workload, random
+   counts and of 0 to 0x060 and 0x064, are acknowledged and change nothing.
+   INVALIDATE and the size, base and table writes of a new scene leave both    random
+   counts.
+   The memory test, started by pin and by register, leaves both counts, and    mbist
+   the same commands after it give twice the probes and more misses.
+   Each count read while commands run never falls and never passes its value   random
+   at idle, and at least one read falls between its first and last value.
+   Both counts read 0 after each reset of the reset run (in commands, in an    reset, registers
+   AXI burst, in each phase of a register access, in the memory test, with
+   the clock stopped, after scan mode, twice in a row), and at least half of
+   the resets follow a nonzero TEXTURE_PROBES.
+   ==========================================================================  ===========================
+
+Some rules of the statistics are not reached at the ports. A list whose row
+lies outside the picture counts nothing, but the region rows are clamped to
+the last tile row for every legal PICTURE_SIZE, so no legal case has such a
+list. Saturation needs 2^32 probes and is checked in the unit testbench of
+section 6.4 only. A probe in the cycle of a clear cannot happen, because every
+write waits for the unit to be idle. The testbench keeps that in view with its
+check that no write is acknowledged while beats of accepted commands are
+outstanding. The counts after scan mode are not checked before the reset that
+follows it.
+
 6 Unit testbenches
 ==================
 
 6.1 Purpose and timing
 ----------------------
 
-The output buffer (``bvsp_output``) and the luma lane (``bvsp_luma_filter``)
-have testbenches of their own in ``tb/units/``, because some of their faults
-never reach the ports of the unit as a whole. The region credits never let an
-output entry be read in the cycle of its write, and a lane's prediction is
-always rewritten before the bipred stage takes it. Each testbench drives the
+The output buffer (``bvsp_output``), the luma lane (``bvsp_luma_filter``) and
+the texture-cache counts (``bvsp_texture_statistics``) have testbenches of their
+own in ``tb/units/``, because some of their faults never reach the ports of the
+unit as a whole. The region credits never let an output entry be read in the
+cycle of its write, a lane's prediction is always rewritten before the bipred
+stage takes it, and no run of the unit comes near the top of a 32-bit count. Each testbench drives the
 ports of one instance, predicts every output in every cycle and ends with
 UNIT PASS or UNIT FAIL.
 
 Every input holds its value for a rising edge from 300 ps before the edge until
 50 ps after it and carries random values for the rest of the cycle, in place of
 the unknown values of a path that is still settling. Every register and clock
-gate of both units acts on the rising edge of ``clk``, so the random values
+gate of these units acts on the rising edge of ``clk``, so the random values
 never reach an output. A register or a gate that samples at the falling edge
 takes them. The clock gates are simulated with the kit's own model of
 ``ICGx1_ASAP7_75t_R``, and every register starts from a random value, so
@@ -402,9 +466,9 @@ it holds a region credit. It takes a returned credit at the edge that ends the
 are split 8x4 or 4x8 at random, every field of a beat carries random data,
 ``pred_ready`` runs at 100%, 50%, 10% and 0% in turns, and resets of 4 to 8
 cycles fall in mid-traffic with random beats during the reset. The bench runs
-at ``LUMA_LANES`` of 8 and of 16. Table 10 gives the rules that it checks.
+at ``LUMA_LANES`` of 8 and of 16. Table 11 gives the rules that it checks.
 
-.. table:: Table 10  Rules checked at the output buffer
+.. table:: Table 11  Rules checked at the output buffer
 
    ==========================================================================  =============================
    rule                                                                        source
@@ -436,9 +500,9 @@ The lane bench gives random windows and fractions with the enable high in 60%
 of cycles, and windows whose taps are all 0 or 255 by the sign of their
 coefficient, so the prediction reaches both ends of its range, -6120 and
 22440. One cycle in 40 starts a reset of 1 to 8 cycles, and in three of four
-resets the enable stays high throughout. Table 11 gives the rules.
+resets the enable stays high throughout. Table 12 gives the rules.
 
-.. table:: Table 11  Rules checked at the luma lane
+.. table:: Table 12  Rules checked at the luma lane
 
    ==========================================================================  =============================
    rule                                                                        source
@@ -458,17 +522,49 @@ A run fails unless both ends of the range were reached and at least 20 resets
 each began with a result held, with a result in flight, and were followed by an
 enable in their first cycle after release.
 
-6.4 Targets and mutants
+6.4 Texture-cache counts
+------------------------
+
+The counts bench drives ``probe``, ``miss``, ``clear`` and ``reset`` for 102
+directed cycles and then for 20,000 random cycles, in which each ``probe`` bit
+is 1 in half of the cycles, ``miss`` is nonzero in about a fifth, ``clear`` is
+high in 3% and ``reset`` in 1%. To reach the top of a count, the bench loads
+both count flops between two edges with a force that it releases at once,
+near 0xFFFFFFFF in 3% of cycles and to random values in 2%. It does so only at
+the RTL, because a netlist has other flop names. Table 13 gives the rules.
+
+.. table:: Table 13  Rules checked at the texture-cache counts
+
+   ==========================================================================  =============================
+   rule                                                                        source
+   ==========================================================================  =============================
+   Each count grows by the number of its two event bits at each edge, 0, 1     interface, register map
+   or 2, with carries through all 32 bits.
+   A count of 0xFFFFFFFE that takes 1 or 2 becomes 0xFFFFFFFF, and             interface, register map
+   0xFFFFFFFF stays with any events.
+   A clear sets both counts to the events of its own cycle (0, 1 or 2), also   interface, register map
+   from 0xFFFFFFFF.
+   Reset sets both counts to 0, whatever the clear and events of its cycle.    interface, register map
+   ==========================================================================  =============================
+
+The directed cycles give every combination of events from 0, one and two events
+at each carry position, every step to the top, a clear with 0, 1 and 2 events,
+and reset with clear and events at the top. A run fails unless at least 20
+counts reached the top by one event and 10 by two, 20 events met a count at
+the top, 20 clears each came with 0, 1 and 2 events, 5 clears met a count at
+the top and 20 reset cycles carried events.
+
+6.5 Targets and mutants
 -----------------------
 
-``make unit-tests`` builds the three configurations with Verilator and runs each
+``make unit-tests`` builds the four configurations with Verilator and runs each
 with two seeds. ``make unit-mutants`` first runs them on ``rtl/``, then applies
 each patch in ``tests/cases/mutants/`` to a copy of ``rtl/`` and requires the
 tests named for it to report mismatches on every seed. A failed build, a crash,
 a time-out or a patch that does not apply fails either target. Both targets are
-in ``make ci``. Table 12 gives the mutants.
+in ``make ci``. Table 14 gives the mutants.
 
-.. table:: Table 12  Hand-applied mutants
+.. table:: Table 14  Hand-applied mutants
 
    ==============================  ===========================================  ==============================
    patch                           change                                       tests that must fail
