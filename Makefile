@@ -94,7 +94,8 @@ FORCE:
 ECO_DIR    := $(BUILD_DIR)/eco
 ECO_SRC    := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_INPUTS  = $(sort $(shell find rtl tb model tests scripts signoff constraints eco -type f 2>/dev/null)) design.json
+ECO_INPUTS  = $(sort $(shell find rtl tb model tests scripts signoff constraints -type f 2>/dev/null)) \
+              design.json $(wildcard eco/*.patch)
 
 $(ECO_DIR)/source.md5: FORCE
 	$(call stamp,$(ECO_INPUTS),)
@@ -341,6 +342,165 @@ $(FINAL_DIR)/routed.png: $(FINAL_GDS) flow/layout_image.py
 	$(call run,layout_image,klayout -zz -rd gds=$(FINAL_GDS) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$@ -r flow/layout_image.py)
 
 # ------------------------------------------------------------------------------
+# ECO of release 1.1
+# ------------------------------------------------------------------------------
+
+# The start is release 1.0's final database, built above from the frozen
+# sources and compared with run r017's.
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/bvsp.v
+ECO_PATCH_DIR     := $(ECO_DIR)/patch
+ECO_ROUTE_DIR     := $(ECO_DIR)/route
+ECO_FINAL_DIR     := $(ECO_DIR)/final
+ECO_FINAL_DB      := $(ECO_FINAL_DIR)/bvsp.odb
+ECO_FINAL_GDS     := $(ECO_FINAL_DIR)/bvsp.gds
+ECO_CHAINS        := $(ECO_ROUTE_DIR)/scan_chains.txt
+ECO_HOLD_PS       ?= 8
+
+# The flops that the change adds, as the resynthesis names them.
+ECO_NEW_REGISTERS := texture_probes[*]_reg texture_misses[*]_reg clear_statistics_reg
+
+$(ECO_DIR)/start.txt: $(FINAL_DB) eco/start.md5
+	@mkdir -p $(@D)
+	@expected=$$(awk '$$2 == "bvsp.odb" {print $$1}' eco/start.md5); \
+	expected_def=$$(awk '$$2 == "bvsp.def" {print $$1}' eco/start.md5); \
+	actual=$$(md5sum < $(FINAL_DB) | cut -d ' ' -f 1); \
+	actual_def=$$(md5sum < $(FINAL_DIR)/bvsp.def | cut -d ' ' -f 1); \
+	if [ "$$actual" != "$$expected" ] || [ "$$actual_def" != "$$expected_def" ]; then \
+	    echo "the start differs from run r017's final database: odb $$actual, def $$actual_def (eco/start.md5)"; exit 1; \
+	fi; \
+	echo "start: final database and DEF equal to run r017's (md5 $$actual and $$actual_def)" | tee $@
+
+# Resynthesis of the patched RTL by the flow's own script
+ECO_RTL_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+$(ECO_SYNTH_DIR)/inputs.md5: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_RTL_FILES) flow/synth.tcl flow/synth_report.py,LUMA_LANES CLOCK_PERIOD_PS)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5
+	$(call run,synth,env SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl)
+	@python3 flow/synth_report.py $(ECO_SYNTH_DIR)
+
+# Patch logic: the resynthesized netlist for its cones, and the read data
+# patch
+$(ECO_PATCH_DIR)/inputs.md5: $(ECO_SYNTH_NETLIST) FORCE
+	$(call stamp,$(ECO_SYNTH_NETLIST) eco/synth.tcl eco/read_data_patch.sv,CLOCK_PERIOD_PS)
+
+$(ECO_PATCH_DIR)/read_data.json: $(ECO_PATCH_DIR)/inputs.md5
+	$(call run,patch_synth,env ECO_PATCH_DIR=$(ECO_PATCH_DIR) ECO_SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+	    yosys -c eco/synth.tcl)
+
+# New cells placed, clocked, stitched and routed on the start
+$(ECO_ROUTE_DIR)/patch.md5: $(ECO_DIR)/start.txt $(ECO_PATCH_DIR)/read_data.json FORCE
+	$(call stamp,$(FINAL_DB) $(CTS_DIR)/scan_chains.txt $(ECO_PATCH_DIR)/synth.json $(ECO_PATCH_DIR)/read_data.json \
+	    eco/patch.py $(SDC_FILE) constraints/common.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CORES ECO_NEW_REGISTERS)
+
+$(ECO_ROUTE_DIR)/patched.odb: $(ECO_ROUTE_DIR)/patch.md5
+	$(call run,patch,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_PATCH_DIR=$(ECO_PATCH_DIR) ECO_START=$(FINAL_DB) \
+	    ECO_START_CHAINS=$(CTS_DIR)/scan_chains.txt ECO_START_SYNTH_LOG=$(SYNTH_DIR)/synth.log \
+	    ECO_SYNTH_LOG=$(ECO_SYNTH_DIR)/synth.log ECO_NEW_REGISTERS="$(ECO_NEW_REGISTERS)" \
+	    ECO_OUT=$@ ECO_CHAINS=$(ECO_CHAINS) ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) openroad -python -exit eco/patch.py)
+
+$(ECO_ROUTE_DIR)/patched.spef: $(ECO_ROUTE_DIR)/patched.odb
+	$(call run,patch_extract,env CORNERS=slow EXTRACT_DB=$< EXTRACT_SPEF=$@ \
+	    EXTRACT_REPORT=$(ECO_ROUTE_DIR)/patched_timing.rpt openroad -exit flow/extract.tcl)
+
+# Hold buffers on the endpoints under ECO_HOLD_PS at FF in func or shift, by
+# the release flow's own stage, then the result timed at FF in both modes and
+# at SS.
+ECO_HOLD_ENV := env ROUTE_DIR=$(ECO_ROUTE_DIR) ROUTED_SPEF=$(ECO_ROUTE_DIR)/patched.spef \
+    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_PS) ECO_HOLD_BUFFERS=1
+
+$(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/patched.spef flow/eco_hold.tcl
+	$(call run,hold_collect,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast \
+	    ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_LIST=$(ECO_ROUTE_DIR)/hold_ends.txt openroad -exit flow/eco_hold.tcl)
+	$(call run,hold_collect_shift,$(ECO_HOLD_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=collect \
+	    ECO_NAME=fast_shift ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_LIST=$(ECO_ROUTE_DIR)/hold_ends_shift.txt \
+	    openroad -exit flow/eco_hold.tcl)
+	$(call run,hold_insert,$(ECO_HOLD_ENV) NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_STEP=insert ECO_NAME=slow \
+	    ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_OUT=$@ \
+	    ECO_LIST="$(ECO_ROUTE_DIR)/hold_ends.txt $(ECO_ROUTE_DIR)/hold_ends_shift.txt" openroad -exit flow/eco_hold.tcl)
+	$(call run,hold_report_fast,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=report ECO_NAME=fast_final ECO_IN=$@ \
+	    openroad -exit flow/eco_hold.tcl)
+	$(call run,hold_report_fast_shift,$(ECO_HOLD_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=report \
+	    ECO_NAME=fast_shift_final ECO_IN=$@ openroad -exit flow/eco_hold.tcl)
+	$(call run,hold_report_slow,$(ECO_HOLD_ENV) CORNERS=slow ECO_STEP=report ECO_NAME=slow_final ECO_IN=$@ \
+	    openroad -exit flow/eco_hold.tcl)
+
+# Fill again, final database and GDS
+$(ECO_FINAL_DB): $(ECO_ROUTE_DIR)/eco.odb flow/finish.tcl
+	@mkdir -p $(@D)
+	$(call run,finish,env ECO_DB=$< FINAL_DIR=$(ECO_FINAL_DIR) openroad -exit flow/finish.tcl)
+
+$(ECO_FINAL_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	    --reference-dir $(ECO_FINAL_DIR)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DB) $(ECO_FINAL_DIR)/klayout.lyt
+	$(call run,gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bvsp \
+	    -rd in_def=$(ECO_FINAL_DIR)/bvsp.def \
+	    -rd in_files="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file="" -rd layer_map="" \
+	    -rd out_file=$@ -rd tech_file=$(ECO_FINAL_DIR)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+$(ECO_FINAL_DIR)/routed.png: $(ECO_FINAL_GDS) flow/layout_image.py
+	$(call run,layout_image,klayout -zz -rd gds=$(ECO_FINAL_GDS) -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png=$@ -r flow/layout_image.py)
+
+$(ECO_FINAL_DIR)/floorplan.png: $(ECO_FINAL_DB) flow/floorplan_image.py
+	$(call run,floorplan_image,openroad -python -exit flow/floorplan_image.py $(ECO_FINAL_DB) $@)
+
+# ------------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ------------------------------------------------------------------------------
+
+ECO_VIEWS_DIR  := $(ECO_DIR)/views
+ECO_VIEW_FILES := $(ECO_VIEWS_DIR)/bvsp.v $(ECO_VIEWS_DIR)/bvsp.gds \
+                  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/bvsp_$(corner).lib) \
+                  $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS_DIR)/bvsp_$(mode).sdc) \
+                  $(ECO_VIEWS_DIR)/bvsp_scan_chains.txt
+ECO_VIEW_ENV   := env FINAL_DB=$(ECO_FINAL_DB) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+$(ECO_VIEWS_DIR)/bvsp.v: $(ECO_FINAL_DB) flow/views.tcl $(OPENROAD_COMMON)
+	@mkdir -p $(@D)
+	$(call run,views_layout,$(ECO_VIEW_ENV) VIEW=layout openroad -exit flow/views.tcl)
+
+$(ECO_VIEWS_DIR)/bvsp_%.lib: $(ECO_FINAL_DB) flow/views.tcl constraints/func.sdc constraints/common.tcl $(OPENROAD_COMMON)
+	@mkdir -p $(@D)
+	$(call run,views_$*,$(ECO_VIEW_ENV) VIEW=timing CORNER=$* CORNERS=$* openroad -exit flow/views.tcl)
+
+$(ECO_VIEWS_DIR)/bvsp_%.sdc: $(ECO_VIEWS_DIR)/bvsp_slow.lib constraints/%.sdc constraints/common.tcl
+	@mkdir -p $(@D)
+	$(call run,views_$*,$(ECO_VIEW_ENV) VIEW=constraints MODE=$* CORNER=slow CORNERS=slow openroad -exit flow/views.tcl)
+
+$(ECO_VIEWS_DIR)/bvsp_scan_chains.txt: $(ECO_FINAL_DB) scripts/scan_shift/chain_map.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift/chain_map.py $(ECO_CHAINS) $@
+
+$(ECO_VIEWS_DIR)/bvsp.gds: $(ECO_FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The memory-test map reads the patched RTL of the copy and the cycles that
+# the sign-off run of this build measured, so it is written after that run.
+$(ECO_VIEWS_DIR)/bvsp_mbist_map.txt: $(ECO_FINAL_DB) $(ECO_DESIGN) scripts/mbist_map.py $(BUILD_DIR)/signoff/bvsp/report.json
+	@mkdir -p $(@D)
+	$(call run,mbist_map,openroad -python -exit $(ECO_SRC)/scripts/mbist_map.py $(ECO_FINAL_DB) \
+	    $(BUILD_DIR)/signoff/bvsp/report.json $@)
+
+.PHONY: eco-synth eco-patch eco-route eco-finish eco-views mbist-map
+eco-synth:  $(ECO_SYNTH_NETLIST)
+eco-patch:  $(ECO_ROUTE_DIR)/patched.odb
+eco-route:  $(ECO_ROUTE_DIR)/eco.odb
+eco-finish: $(ECO_FINAL_GDS) $(ECO_FINAL_DIR)/routed.png $(ECO_FINAL_DIR)/floorplan.png
+eco-views:  $(ECO_VIEW_FILES)
+mbist-map:  $(ECO_VIEWS_DIR)/bvsp_mbist_map.txt
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
@@ -350,7 +510,7 @@ VIEW_MODES       := func mbist shift
 VIEW_FILES       := $(VIEWS_DIR)/bvsp.v $(VIEWS_DIR)/bvsp.gds \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bvsp_$(corner).lib) \
                     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/bvsp_$(mode).sdc) \
-                    $(VIEWS_DIR)/bvsp_scan_chains.txt $(VIEWS_DIR)/bvsp_mbist_map.txt
+                    $(VIEWS_DIR)/bvsp_scan_chains.txt
 
 $(VIEWS_DIR)/bvsp.v: $(FINAL_DB) flow/views.tcl $(OPENROAD_COMMON)
 	@mkdir -p $(@D)
@@ -370,10 +530,6 @@ $(VIEWS_DIR)/bvsp_scan_chains.txt: $(FINAL_DB) scripts/scan_shift/chain_map.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_shift/chain_map.py $(CTS_DIR)/scan_chains.txt $@
 
-$(VIEWS_DIR)/bvsp_mbist_map.txt: $(FINAL_DB) scripts/mbist_map.py rtl/bvsp.sv rtl/bvsp_mbist.sv rtl/bvsp_registers.sv runs/signoff.csv
-	@mkdir -p $(@D)
-	$(call run,mbist_map,openroad -python -exit scripts/mbist_map.py $(FINAL_DB) $@)
-
 $(VIEWS_DIR)/bvsp.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
@@ -381,12 +537,8 @@ $(VIEWS_DIR)/bvsp.gds: $(FINAL_GDS)
 $(FINAL_DIR)/floorplan.png: $(FINAL_DB) flow/floorplan_image.py
 	$(call run,floorplan_image,openroad -python -exit flow/floorplan_image.py $(FINAL_DB) $@)
 
-# The abstract against the routed DEF, and each corner's model against flat
-# timing of the netlist and its parasitics, one sta session a corner.
+# Release 1.0's views are those of the tag v1.0; release 1.1's follow the ECO.
 .PHONY: check-views floorplan-image
-check-views: $(VIEW_FILES)
-	python3 scripts/check_views.py $(VIEWS_DIR) $(FINAL_DIR)/bvsp.def --out $(BUILD_DIR)/check_views --jobs 3
-
 floorplan-image: $(FINAL_DIR)/floorplan.png
 
 # ------------------------------------------------------------------------------
@@ -467,34 +619,44 @@ SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff signoff-run scan-shift clock-check floorplan-final hold-margin
 
-signoff-run: $(FINAL_GDS)
+signoff-run: $(ECO_FINAL_GDS)
 	signoff run signoff/bvsp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
-scan-shift: $(FINAL_DB)
-	scripts/scan_shift/run.sh $(FINAL_DIR)/bvsp.v $(CTS_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift
+$(BUILD_DIR)/signoff/bvsp/report.json:
+	$(error $@ is written by the sign-off run: make signoff-run first)
 
-clock-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bvsp_$(corner).lib)
-	python3 scripts/check_clock_tree.py $(FINAL_DB) --out $(BUILD_DIR)/clock_check --jobs 4 \
-	    $(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS_DIR)/bvsp_$(corner).spef)
+scan-shift: $(ECO_FINAL_DB)
+	scripts/scan_shift/run.sh $(ECO_FINAL_DIR)/bvsp.v $(ECO_CHAINS) $(BUILD_DIR)/scan_shift
 
-floorplan-final: $(FINAL_DB)
-	openroad -python -exit scripts/check_floorplan.py $(FINAL_DB)
+clock-check: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/bvsp_$(corner).lib)
+	python3 scripts/check_clock_tree.py $(ECO_FINAL_DB) --out $(BUILD_DIR)/clock_check --jobs 4 \
+	    $(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(ECO_VIEWS_DIR)/bvsp_$(corner).spef)
+
+floorplan-final: $(ECO_FINAL_DB)
+	openroad -python -exit scripts/check_floorplan.py $(ECO_FINAL_DB)
+
+# The abstract against the routed DEF, and each corner's model against flat
+# timing of the netlist and its parasitics, one sta session a corner.
+check-views: $(ECO_VIEW_FILES)
+	python3 scripts/check_views.py $(ECO_VIEWS_DIR) $(ECO_FINAL_DIR)/bvsp.def --out $(BUILD_DIR)/check_views --jobs 3
 
 # Reads the hold slack at FF of the sign-off run, so it runs after it.
 hold-margin:
-	python3 scripts/check_hold_margin.py build/signoff/bvsp/report.json
+	python3 scripts/check_hold_margin.py $(BUILD_DIR)/signoff/bvsp/report.json
 
 # The checks run side by side (sign-off with SIGNOFF_CORES threads, the
 # clock check with four, the view check with three), and every one runs even
-# after another has failed; the target fails at the end if any did.
+# after another has failed; the target fails at the end if any did. The
+# memory-test map and the hold margin follow the sign-off run.
 SIGNOFF_CHECKS := signoff-run scan-shift four-state clock-check floorplan-final check-views
 
-signoff: $(FINAL_GDS) $(FINAL_DIR)/routed.png $(FINAL_DIR)/floorplan.png $(VIEW_FILES)
+signoff: $(ECO_FINAL_GDS) $(ECO_FINAL_DIR)/routed.png $(ECO_FINAL_DIR)/floorplan.png $(ECO_VIEW_FILES)
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 6 $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory hold-margin || status=1; \
-	if [ $$status = 0 ]; then echo "checks passed: $(SIGNOFF_CHECKS) hold-margin"; \
-	else echo "failed: one or more of $(SIGNOFF_CHECKS) hold-margin, see the lines above"; exit 1; fi
+	$(MAKE) --no-print-directory mbist-map || status=1; \
+	if [ $$status = 0 ]; then echo "checks passed: $(SIGNOFF_CHECKS) hold-margin mbist-map"; \
+	else echo "failed: one or more of $(SIGNOFF_CHECKS) hold-margin mbist-map, see the lines above"; exit 1; fi
 
 clean:
 	rm -rf $(DESIGN_DIR)

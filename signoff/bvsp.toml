@@ -9,10 +9,22 @@ design  = "build/eco/design.json"
 # times its default time-out.
 patience = 3
 
+# Release 1.1 is release 1.0's routed block with the texture-cache statistics
+# added by an ECO (eco/). files.synth is the resynthesized RTL of the change.
 [files]
-synth = "build/bvsp/synth/bvsp.v"
-odb   = "build/bvsp/final/bvsp.odb"
-gds   = "build/bvsp/final/bvsp.gds"
+synth = "build/eco/synth/bvsp.v"
+odb   = "build/eco/final/bvsp.odb"
+gds   = "build/eco/final/bvsp.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/bvsp/final/bvsp.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["texture_probes*_reg", "texture_misses*_reg", "clear_statistics_reg"]
+reason = "the 65 flops of the statistics change are new sinks of the released clock tree, each on an ungated leaf near it"
 
 # ------------------------------------------------------------------------------
 # Modes

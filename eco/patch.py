@@ -1,0 +1,652 @@
+# ==============================================================================
+# patch.py : statistics change placed into the routed block of release 1.0
+# ==============================================================================
+
+import json
+import math
+import os
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from stage import design, open_design, tcl  # noqa: E402
+
+patch_dir = os.environ["ECO_PATCH_DIR"]
+new_patterns = os.environ["ECO_NEW_REGISTERS"].split()
+report_lines = []
+
+
+def fail(message):
+    sys.exit(f"patch: {message}")
+
+
+def note(message):
+    print(f"patch: {message}")
+    report_lines.append(message)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def wildcard(pattern):
+    return re.compile("^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$")
+
+
+def matches(name, pattern):
+    return wildcard(pattern).match(name) is not None
+
+
+# ------------------------------------------------------------------------------
+# FSM codes
+# ------------------------------------------------------------------------------
+
+# Cones are copied by register name, so every state machine must be coded the
+# same way in both syntheses.
+def fsm_codes(log_path):
+    codes = {}
+    current = None
+    with open(log_path) as handle:
+        for line in handle:
+            match = re.match(r"Recoding FSM `\$fsm\$\\?(\S+?)\$\d+' from module", line)
+            if match:
+                current = match.group(1)
+                codes[current] = []
+                continue
+            match = re.match(r"\s+([01]+) -> ([-01]+)$", line)
+            if current and match:
+                codes[current].append((match.group(1), match.group(2)))
+            elif current and line.strip() and not line.startswith("  mapping"):
+                current = None
+    return codes
+
+
+start_codes = fsm_codes(os.environ["ECO_START_SYNTH_LOG"])
+new_codes = fsm_codes(os.environ["ECO_SYNTH_LOG"])
+if not start_codes:
+    fail("no FSM recoding found in the start's synthesis log")
+if start_codes != new_codes:
+    fail(f"the FSMs are coded differently: start {start_codes}, resynthesis {new_codes}")
+note(f"FSM codes equal in both syntheses: {len(start_codes)} state machines")
+
+# DECODE is the second state of bvsp_registers (3'd1).
+decode_code = dict(start_codes["u_registers.state"])["001"]
+decode_bit = len(decode_code) - 1 - decode_code.index("1")
+note(f"u_registers.state: DECODE is one-hot bit {decode_bit}")
+
+# ------------------------------------------------------------------------------
+# Start database
+# ------------------------------------------------------------------------------
+
+db, block = open_design(database=os.environ["ECO_START"])
+tcl(f"source {os.path.dirname(os.path.abspath(__file__))}/../flow/timing.tcl")
+
+# Fill is taken out and put back by the finishing stage. The global router
+# keeps the routes of every net that the ECO does not touch.
+tcl("remove_fillers")
+tcl("global_route -start_incremental")
+start_insts = list(block.getInsts())
+start_places = {inst.getId(): (inst.getLocation(), inst.getOrient(), inst.getMaster().getName())
+                for inst in start_insts}
+by_name = {plain(inst.getName()): inst for inst in start_insts}
+escaped_names = any("\\[" in inst.getName() for inst in start_insts)
+note(f"start: {len(start_insts)} cells after fill removal")
+
+
+def db_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]") if escaped_names else name
+
+
+def master_of(cell_type):
+    master = db.findMaster(cell_type)
+    if master is None:
+        fail(f"no master {cell_type}")
+    return master
+
+
+def center(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+# ------------------------------------------------------------------------------
+# Resynthesized netlist
+# ------------------------------------------------------------------------------
+
+with open(os.path.join(patch_dir, "synth.json")) as handle:
+    synth = json.load(handle)["modules"]["bvsp"]
+
+driver = {}
+for port_name, port in synth["ports"].items():
+    if port["direction"] == "input":
+        for index, bit in enumerate(port["bits"]):
+            driver[bit] = ("port", port_name, index, len(port["bits"]))
+for cell_name, cell in synth["cells"].items():
+    for pin, bits in cell["connections"].items():
+        if cell["port_directions"].get(pin) == "output":
+            for bit in bits:
+                driver[bit] = ("cell", cell_name, pin, None)
+
+
+def is_register(cell_type):
+    master = master_of(cell_type)
+    return master.isSequential() or master.isBlock()
+
+
+synth_registers = {name for name, cell in synth["cells"].items() if is_register(cell["type"])}
+new_registers = sorted(name for name in synth_registers if name not in by_name)
+missing = sorted(plain(inst.getName()) for inst in start_insts
+                 if inst.getMaster().isSequential() and not inst.getMaster().getName().startswith("ICG")
+                 and plain(inst.getName()) not in synth_registers)
+anonymous = re.compile(r"^_\d+_$")
+for name in new_registers:
+    if anonymous.match(name):
+        continue
+    if not any(matches(name, pattern) for pattern in new_patterns):
+        fail(f"register {name} of the resynthesis is not in the start and not an expected new register")
+# A few flops keep no name through synthesis (_NNN_). They are counted, and a
+# cone that reaches one fails below.
+new_registers = [name for name in new_registers if not anonymous.match(name)]
+anonymous_new = sum(1 for name in synth_registers if anonymous.match(name))
+anonymous_start = sum(1 for name in missing if anonymous.match(name))
+missing = [name for name in missing if not anonymous.match(name)]
+if anonymous_new != anonymous_start:
+    fail(f"{anonymous_start} unnamed registers in the start, {anonymous_new} in the resynthesis")
+if missing:
+    fail(f"{len(missing)} start registers are missing in the resynthesis, first {missing[:5]}")
+note(f"new registers: {len(new_registers)}")
+
+# ------------------------------------------------------------------------------
+# New cells
+# ------------------------------------------------------------------------------
+
+new_insts = []
+new_nets = []
+changed_nets = set()
+count = {"net": 0, "cell": 0}
+
+
+def create_net():
+    count["net"] += 1
+    net = odb.dbNet_create(block, f"eco_net_{count['net']}")
+    new_nets.append(net)
+    return net
+
+
+def create_inst(master, name=None):
+    if name is None:
+        count["cell"] += 1
+        name = f"eco_cell_{count['cell']}"
+    if block.findInst(name) is not None:
+        fail(f"cell {name} exists already")
+    inst = odb.dbInst_create(block, master, name)
+    if inst is None:
+        fail(f"cannot create {name}")
+    new_insts.append(inst)
+    return inst
+
+
+def start_net(inst, pin):
+    iterm = inst.findITerm(pin)
+    if iterm is None:
+        fail(f"{inst.getName()} has no pin {pin}")
+    net = iterm.getNet()
+    if net is None:
+        net = create_net()
+        iterm.connect(net)
+    changed_nets.add(net)
+    return net
+
+
+def port_net(port_name, index, width):
+    name = f"{port_name}[{index}]" if width > 1 else port_name
+    bterm = block.findBTerm(name)
+    if bterm is None or bterm.getNet() is None:
+        fail(f"no port {name}")
+    changed_nets.add(bterm.getNet())
+    return bterm.getNet()
+
+
+# New flops are scan twins of the flops that synthesis chose.
+twin_pattern = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$")
+new_flops = {}
+flop_output = {}
+for name in new_registers:
+    cell = synth["cells"][name]
+    match = twin_pattern.match(cell["type"])
+    if not match:
+        fail(f"new register {name} is a {cell['type']}, which has no scan twin")
+    flop = create_inst(master_of(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"), db_name(name))
+    new_flops[name] = flop
+    output = create_net()
+    flop.findITerm("QN").connect(output)
+    flop_output[name] = output
+    clock_bits = cell["connections"]["CLK"]
+    if clock_bits != synth["ports"]["clk"]["bits"]:
+        fail(f"new register {name} is not clocked by clk itself")
+
+net_of_bit = {}
+
+
+def net_for_bit(bit):
+    # Iterative walk back from a bit to registers and ports
+    stack = [bit]
+    while stack:
+        current = stack[-1]
+        if current in net_of_bit:
+            stack.pop()
+            continue
+        if current in ("0", "1", "x", "z"):
+            fail(f"constant {current} inside a copied cone")
+        source = driver.get(current)
+        if source is None:
+            fail(f"bit {current} has no driver")
+        kind, name, pin, width = source
+        if kind == "port":
+            net_of_bit[current] = port_net(name, pin, width)
+            stack.pop()
+            continue
+        cell = synth["cells"][name]
+        if name in synth_registers:
+            if anonymous.match(name):
+                fail(f"a copied cone reaches the unnamed register {name}")
+            if name in new_flops:
+                if pin != "QN":
+                    fail(f"new register {name} is read at {pin}")
+                net_of_bit[current] = flop_output[name]
+            else:
+                if name not in by_name:
+                    fail(f"cut register {name} is missing in the start")
+                net_of_bit[current] = start_net(by_name[name], pin)
+            stack.pop()
+            continue
+        inputs = [b for p, bits in cell["connections"].items()
+                  if cell["port_directions"][p] == "input" for b in bits]
+        pending = [b for b in inputs if b not in net_of_bit]
+        if pending:
+            stack.extend(pending)
+            continue
+        inst = create_inst(master_of(cell["type"]))
+        for p, bits in cell["connections"].items():
+            if len(bits) != 1:
+                fail(f"{name} pin {p} has {len(bits)} bits")
+            if cell["port_directions"][p] == "input":
+                inst.findITerm(p).connect(net_of_bit[bits[0]])
+            else:
+                net = create_net()
+                inst.findITerm(p).connect(net)
+                net_of_bit[bits[0]] = net
+        stack.pop()
+    return net_of_bit[bit]
+
+
+for name, flop in new_flops.items():
+    flop.findITerm("D").connect(net_for_bit(synth["cells"][name]["connections"]["D"][0]))
+note(f"cones of the new registers: {count['cell']} cells")
+cone_cells = count["cell"]
+
+# ------------------------------------------------------------------------------
+# Read data patch
+# ------------------------------------------------------------------------------
+
+with open(os.path.join(patch_dir, "read_data.json")) as handle:
+    patch = json.load(handle)["modules"]["read_data_patch"]
+
+
+def start_flop(name):
+    inst = by_name.get(name)
+    if inst is None:
+        fail(f"no start flop {name}")
+    return inst
+
+
+def new_flop_net(pattern):
+    found = [name for name in new_flops if matches(name, pattern)]
+    if len(found) != 1:
+        fail(f"{pattern} names {len(found)} new registers")
+    return flop_output[found[0]]
+
+
+read_flops = [start_flop(f"reg_rdata[{index}]_reg") for index in range(32)]
+port_map = {
+    "test_mode": lambda index: port_net("test_mode", 0, 1),
+    "rst_n": lambda index: port_net("rst_n", 0, 1),
+    "reset_stage_n": lambda index: start_net(start_flop("u_reset.stage[1]_reg"), "QN"),
+    "state_decode_n": lambda index: start_net(start_flop(f"u_registers.state[{decode_bit}]_reg"), "QN"),
+    "access_write_n": lambda index: start_net(start_flop("u_registers.access_write_reg"), "QN"),
+    "access_address_n": lambda index: start_net(start_flop(f"u_registers.access_address[{index}]_reg"), "QN"),
+    "probes_n": lambda index: new_flop_net(f"*probes[{index}]_reg"),
+    "misses_n": lambda index: new_flop_net(f"*misses[{index}]_reg"),
+    "read_old": lambda index: start_net(read_flops[index], "D"),
+}
+patch_net = {}
+for port_name, port in patch["ports"].items():
+    for index, bit in enumerate(port["bits"]):
+        if port["direction"] == "input":
+            patch_net[bit] = port_map[port_name](index)
+        elif port_name == "read_new":
+            patch_net[bit] = create_net()
+        else:
+            fail(f"unexpected patch port {port_name}")
+
+for cell_name, cell in patch["cells"].items():
+    inst = create_inst(master_of(cell["type"]))
+    for pin, bits in cell["connections"].items():
+        if cell["port_directions"][pin] == "output":
+            if bits[0] not in patch_net:
+                patch_net[bits[0]] = create_net()
+    for pin, bits in cell["connections"].items():
+        if bits[0] in ("0", "1"):
+            fail(f"constant on {cell_name} {pin}")
+        if bits[0] not in patch_net:
+            fail(f"patch bit {bits[0]} of {cell_name} has no driver")
+        inst.findITerm(pin).connect(patch_net[bits[0]])
+
+for index, flop in enumerate(read_flops):
+    iterm = flop.findITerm("D")
+    iterm.disconnect()
+    iterm.connect(patch_net[patch["ports"]["read_new"]["bits"][index]])
+note(f"read data patch: {count['cell'] - cone_cells} cells on 32 reg_rdata inputs")
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Each new cell starts at the mean of the cells it connects to, the new ones
+# included, found by a few rounds of averaging. Of a start net with many
+# pins only the driver counts, because the tap sits at the driver.
+new_set = set(new_insts)
+position = {}
+anchors = {}
+neighbours = {}
+for inst in new_insts:
+    fixed = []
+    moving = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        others = [other for other in net.getITerms() if other.getInst() != inst]
+        start_pins = [other for other in others if other.getInst() not in new_set]
+        if len(start_pins) > 8:
+            start_pins = [other for other in start_pins if other.isOutputSignal()]
+        fixed += [center(other.getInst()) for other in start_pins]
+        fixed += [(bterm.getBBox().xMin(), bterm.getBBox().yMin()) for bterm in net.getBTerms()]
+        moving += [other.getInst() for other in others if other.getInst() in new_set]
+    anchors[inst] = fixed
+    neighbours[inst] = moving
+
+core = block.getCoreArea()
+middle = ((core.xMin() + core.xMax()) / 2, (core.yMin() + core.yMax()) / 2)
+for inst in new_insts:
+    points = anchors[inst]
+    position[inst] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)) \
+        if points else middle
+for _ in range(30):
+    updated = {}
+    for inst in new_insts:
+        points = anchors[inst] + [position[other] for other in neighbours[inst]]
+        if points:
+            updated[inst] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        else:
+            updated[inst] = position[inst]
+    position = updated
+
+for inst in new_insts:
+    x, y = position[inst]
+    width = inst.getMaster().getWidth()
+    height = inst.getMaster().getHeight()
+    x = min(max(int(x - width / 2), core.xMin()), core.xMax() - width)
+    y = min(max(int(y - height / 2), core.yMin()), core.yMax() - height)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+
+# Start cells stay where they are.
+locked = [inst for inst in start_insts if inst.getPlacementStatus() == "PLACED"]
+for inst in locked:
+    inst.setPlacementStatus("LOCKED")
+tcl("detailed_placement")
+note(f"placed {len(new_insts)} new cells beside their drivers and loads")
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+# Each new flop joins the nearest leaf of the built tree whose path from clk
+# passes no clock gate, two new sinks at most a leaf.
+clock_port = block.findBTerm("clk")
+if clock_port is None or clock_port.getNet() is None:
+    fail("no clk port")
+
+
+def net_driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+ungated_cache = {}
+
+
+def ungated(net):
+    path = []
+    result = None
+    while result is None:
+        if net.getId() in ungated_cache:
+            result = ungated_cache[net.getId()]
+            break
+        path.append(net.getId())
+        inst = net_driver(net)
+        if inst is None:
+            result = net == clock_port.getNet()
+            break
+        if inst.getMaster().getName().startswith("ICG") or inst.getMaster().isSequential():
+            result = False
+            break
+        inputs = [iterm for iterm in inst.getITerms()
+                  if iterm.isInputSignal() and iterm.getNet() is not None]
+        if len(inputs) != 1:
+            result = False
+            break
+        net = inputs[0].getNet()
+    for net_id in path:
+        ungated_cache[net_id] = result
+    return result
+
+
+leaves = {}
+for inst in start_insts:
+    master = inst.getMaster()
+    if not master.isSequential() or master.getName().startswith("ICG"):
+        continue
+    clock = inst.findITerm("CLK")
+    net = clock.getNet() if clock is not None else None
+    if net is None or net_driver(net) is None:
+        continue
+    if net.getId() not in leaves:
+        if not ungated(net):
+            leaves[net.getId()] = None
+            continue
+        leaves[net.getId()] = {"net": net, "sinks": []}
+    if leaves[net.getId()] is not None:
+        leaves[net.getId()]["sinks"].append(center(inst))
+# Leaves that clock a macro or its test collar are left alone, because the
+# macro paths carry the block's smallest setup and hold margins.
+leaves = [leaf for leaf in leaves.values() if leaf is not None
+          and not any(iterm.getInst().getMaster().isBlock() or "_collar" in iterm.getInst().getName()
+                      for iterm in leaf["net"].getITerms())]
+for leaf in leaves:
+    sinks = leaf["sinks"]
+    leaf["center"] = (sum(x for x, _ in sinks) / len(sinks), sum(y for _, y in sinks) / len(sinks))
+    leaf["added"] = 0
+note(f"ungated clock leaves: {len(leaves)}")
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+flop_leaf = {}
+for name, flop in sorted(new_flops.items()):
+    choices = [leaf for leaf in leaves if leaf["added"] < 2]
+    leaf = min(choices, key=lambda leaf: distance(center(flop), leaf["center"]))
+    flop.findITerm("CLK").connect(leaf["net"])
+    changed_nets.add(leaf["net"])
+    leaf["added"] += 1
+    flop_leaf[name] = leaf["net"]
+leaf_center = {leaf["net"].getId(): leaf["center"] for leaf in leaves}
+far = max(distance(center(new_flops[name]), leaf_center[net.getId()]) for name, net in flop_leaf.items())
+note(f"clock: {len(new_flops)} new sinks on {len(set(flop_leaf.values()))} leaves, "
+     f"farthest {far / block.getDbUnitsPerMicron():.1f} um from its leaf's sinks")
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Each new flop goes between two neighbours of a chain near it, preferably on
+# its own leaf, and every chain takes the same number within one.
+chains = {}
+with open(os.environ["ECO_START_CHAINS"]) as handle:
+    for line in handle:
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            fail(f"unparsed line in the chain map: {line.rstrip()}")
+        inst = by_name.get(plain(fields[3]))
+        if inst is None:
+            fail(f"chain flop {fields[3]} is missing")
+        chains.setdefault(int(fields[0]), []).append((int(fields[1]), inst))
+chains = {index: [inst for _, inst in sorted(entries, key=lambda entry: entry[0])]
+          for index, entries in chains.items()}
+if sorted(chains) != list(range(8)):
+    fail(f"chain map holds chains {sorted(chains)}")
+
+lengths = {index: len(chain) for index, chain in chains.items()}
+quota = {index: len(new_flops) // 8 for index in chains}
+for index in sorted(chains, key=lambda index: (lengths[index], index))[:len(new_flops) % 8]:
+    quota[index] += 1
+
+used_links = set()
+insertions = {index: {} for index in chains}
+for name, flop in sorted(new_flops.items()):
+    here = center(flop)
+    best = None
+    for index, chain in chains.items():
+        if quota[index] == 0:
+            continue
+        for position in range(len(chain) - 1):
+            if (index, position) in used_links:
+                continue
+            first, second = chain[position], chain[position + 1]
+            cost = distance(here, center(first)) + distance(here, center(second)) \
+                - distance(center(first), center(second))
+            if first.findITerm("CLK").getNet() != flop_leaf[name]:
+                cost += 20 * block.getDbUnitsPerMicron()
+            if best is None or cost < best[0]:
+                best = (cost, index, position)
+    if best is None:
+        fail("no chain link left for the new flops")
+    _, index, position = best
+    used_links.add((index, position))
+    quota[index] -= 1
+    insertions[index][position] = flop
+
+    first, second = chains[index][position], chains[index][position + 1]
+    link = second.findITerm("SI").getNet()
+    if link is None:
+        fail(f"{second.getName()} has no scan input")
+    second.findITerm("SI").disconnect()
+    flop.findITerm("SI").connect(link)
+    second.findITerm("SI").connect(flop_output[name])
+    flop.findITerm("SE").connect(first.findITerm("SE").getNet())
+    changed_nets.update([link, first.findITerm("SE").getNet()])
+
+renewed = {}
+for index, chain in chains.items():
+    renewed[index] = []
+    for position, inst in enumerate(chain):
+        renewed[index].append(inst)
+        if position in insertions[index]:
+            renewed[index].append(insertions[index][position])
+with open(os.environ["ECO_CHAINS"], "w") as handle:
+    handle.write(f"# {'chain':<6}{'position':>9}  {'inverted':<9}{'flop'}\n")
+    for index, chain in sorted(renewed.items()):
+        for position, inst in enumerate(chain):
+            handle.write(f"  {index:<6}{position:>9}  {position % 2:<9}{inst.getName()}\n")
+new_lengths = [len(chain) for _, chain in sorted(renewed.items())]
+note(f"scan: chain lengths {min(new_lengths)} to {max(new_lengths)} "
+     f"({100 * (max(new_lengths) - min(new_lengths)) / min(new_lengths):.2f}% apart)")
+
+# ------------------------------------------------------------------------------
+# Slew and load of the new nets
+# ------------------------------------------------------------------------------
+
+# Start nets are held while the resizer buffers the copied cones' high-fanout
+# nets, then freed again. A start cell that it resized would fail the check
+# below.
+new_net_set = set(new_nets)
+held_nets = [net for net in block.getNets() if net not in new_net_set and not net.isSpecial()]
+for net in held_nets:
+    net.setDoNotTouch(True)
+tcl("estimate_parasitics -placement")
+tcl("repair_design")
+tcl("detailed_placement")
+for net in held_nets:
+    net.setDoNotTouch(False)
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+tcl("check_placement -verbose")
+
+start_set = set(start_insts)
+added = [inst for inst in block.getInsts() if inst not in start_set]
+note(f"new cells after repair: {len(added)}")
+
+# No start cell may have moved, changed orientation or size.
+moved = [inst.getName() for inst in start_insts
+         if (inst.getLocation(), inst.getOrient(), inst.getMaster().getName()) != start_places[inst.getId()]]
+if moved:
+    fail(f"{len(moved)} start cells moved or changed, first {moved[:5]}")
+note("start cells moved or resized: 0")
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The wires of every start net whose pins changed are rebuilt from new guides,
+# and the router keeps the rest. DRT-1231 (a pin without access point) can stop
+# it on nets that were not touched; their wires are then destroyed too and the
+# route is run again.
+for net in changed_nets:
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+note(f"nets rerouted: {len(changed_nets)} start nets and {len(new_nets)} new nets before repair")
+tcl("global_route -end_incremental")
+
+route_dir = os.environ["ECO_ROUTE_DIR"]
+for attempt in range(1, 4):
+    design.evalTclString(
+        f"set stage_result [catch {{detailed_route -output_drc {route_dir}/patch_drc_{attempt}.rpt "
+        f"-droute_end_iter 64 -verbose 1}} stage_message]")
+    if design.evalTclString("set stage_result") == "0":
+        break
+    message = design.evalTclString("set stage_message")
+    stalled = sorted(set(re.findall(r"DRT-1231.*?net (\S+)", message)))
+    note(f"detailed route attempt {attempt} stopped: {message[:300]}")
+    if not stalled or attempt == 3:
+        fail(f"detailed route did not finish: {message[:500]}")
+    tcl("global_route -start_incremental")
+    for name in stalled:
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    tcl("global_route -end_incremental")
+    note(f"destroyed the wires of {len(stalled)} nets named by DRT-1231: {stalled[:10]}")
+
+tcl(f"write_db {os.environ['ECO_OUT']}")
+with open(os.path.join(patch_dir, "patch.rpt"), "w") as handle:
+    handle.write("\n".join(report_lines) + "\n")
