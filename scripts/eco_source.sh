@@ -43,7 +43,7 @@ done
 # checkout holds must come out the same, and new ones must be committed.
 (cd "$source_dir" && python3 tests/cases/generate.py > generate.log 2>&1) \
     || fail "tests/cases/generate.py failed, see $source_dir/generate.log"
-diff -rq "$source_dir/tests/cases" tests/cases > "$source_dir/cases.diff" \
+diff -rq -x generate.py -x __pycache__ "$source_dir/tests/cases" tests/cases > "$source_dir/cases.diff" \
     || fail "the patched generator writes other cases than tests/cases holds: $(head -c 400 "$source_dir/cases.diff")"
 
 # Design description from the project's root
