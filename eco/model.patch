@@ -1,6 +1,6 @@
 diff -ruN a/model/bvsp_model.py b/model/bvsp_model.py
 --- a/model/bvsp_model.py	2026-12-26 03:37:06.902409346 +0000
-+++ b/model/bvsp_model.py	2026-12-26 03:41:43.229203760 +0000
++++ b/model/bvsp_model.py	2026-12-26 03:42:24.390657399 +0000
 @@ -3,6 +3,7 @@
  # bvsp_model.py : reference model of the BVSP unit
  # ============================================================================
@@ -134,7 +134,7 @@ diff -ruN a/model/bvsp_model.py b/model/bvsp_model.py
  # Tiled memory layout
  # ============================================================================
  
-@@ -573,6 +692,35 @@
+@@ -573,6 +692,40 @@
      check("tiled cr byte", image[chroma_sample_address(scene, 0, 9, 6, "cr")], 2)
      check("beat word order", beat_words(bytes(range(16)))[0] & 0xFFFF, 0x0100)
  
@@ -166,12 +166,17 @@ diff -ruN a/model/bvsp_model.py b/model/bvsp_model.py
 +    statistics.clear()
 +    statistics.probe(((0, 0, 0),))
 +    check("a probe after an invalidate", statistics.words(), [1, 1, 1])
++    for tile in ((1, 0, 0), (2, 0, 0), (3, 0, 0)):
++        statistics.probe((tile,))
++    statistics.probe_sub_block((((0, 0, 0),), ((0, 8, 0),)))
++    statistics.probe(((0, 0, 0),))
++    check("list 1 keeps the line of list 0", statistics.words(), [7, 5, 5])
 +
      return len(passes), failures
  
  
 --- a/tests/cases/generate.py	2026-12-26 03:37:06.908905627 +0000
-+++ b/tests/cases/generate.py	2026-12-26 03:41:43.229684571 +0000
++++ b/tests/cases/generate.py	2026-12-26 03:42:09.012012426 +0000
 @@ -78,6 +78,22 @@
                [len(beats)] + beats, 50)
  
