@@ -233,6 +233,7 @@ Bits not listed read 0 and ignore writes.
    0x000           CONTROL             0        INVALIDATE           W       0      1 clears every valid bit and the pseudo-LRU
                                                                                     state of both caches
    0x000           CONTROL             1        MBIST_START          W       0      1 starts the memory test (section 7)
+   0x000           CONTROL             2        CLEAR_STATISTICS     W       0      1 clears TEXTURE_PROBES and TEXTURE_MISSES
    0x004           STATUS              0        BUSY                 R       0      unit not idle
    0x004           STATUS              1        TABLE_LOADED         R       0      the disparity table has been written since
                                                                                     the last reset or memory test
@@ -260,11 +261,15 @@ Bits not listed read 0 and ignore writes.
    0x020 + 16v     LUMA_BASE[v]        31:7     BASE                 RW      0      luma picture of view v, bits 6:0 read 0
    0x024 + 16v     CHROMA_BASE[v]      31:6     BASE                 RW      0      chroma picture of view v, bits 5:0 read 0
    0x028 + 16v     DEPTH_BASE[v]       31:7     BASE                 RW      0      depth picture of view v, bits 6:0 read 0
+   0x060           TEXTURE_PROBES      31:0     COUNT                R       0      tiles probed by the texture cache,
+                                                                                    saturating
+   0x064           TEXTURE_MISSES      31:0     COUNT                R       0      probes that allocated a line and issued its
+                                                                                    fill, saturating
    ==============  ==================  =======  ===================  ======  =====  ==============================================
 
 The base registers of views v = 0 to 3 lie at 0x020 to 0x058, and 0x02C + 16v
-is unmapped. A write to CONTROL may set both bits at once. A write to STATUS
-clears the sticky bits whose write data bit is 1 and leaves the others. The
+is unmapped. A write to CONTROL may set any of its bits at once. A write to
+STATUS clears the sticky bits whose write data bit is 1 and leaves the others. The
 macro index of MBIST_FAIL_MAP and MBIST_FIRST_FAIL is given in the
 specification, table 9. When several macros fail on the same read, MACRO holds
 the lowest index.
@@ -273,6 +278,11 @@ TABLE_LOADED is set by every TABLE_DATA_HIGH write and cleared by reset and by
 the start of each memory test. A single write sets it, so software loads all 256
 entries before the first command. The effect of base and size writes on the
 caches is given in section 9.3.
+
+TEXTURE_PROBES and TEXTURE_MISSES count the work of the texture cache since
+the last reset or CLEAR_STATISTICS, for software that sizes the memory
+bandwidth of each picture. A write to either is acknowledged and changes
+nothing. Section 9.10 gives what they count and how they meet other requests.
 
 7 Memory test pins
 ==================
@@ -408,6 +418,79 @@ a bank read. It clears every valid bit and the pseudo-LRU state of both caches.
 
 An event in the cycle of a write that clears its sticky bit keeps the bit set.
 Sticky bits are set by events from every command and fill, in any order.
+
+9.10 Texture-cache statistics
+-----------------------------
+
+Each list of a sub-block request looks up the texture tiles of its luma
+window, one tile or two adjacent tiles (specification, section 5.2). The
+lookup of a list commits in the cycle in which every tile of the list either
+hits or allocates a line. A list that finds no free way in a set, or no room
+for a fill, is looked up again and commits later. The counts follow these
+rules.
+
+1. TEXTURE_PROBES grows by one for each tile of a list when the list commits.
+   TEXTURE_MISSES grows by one for each of those tiles that allocates a line,
+   which issues one luma fill (ARID 1, 128 bytes) and one chroma fill (ARID
+   2, 64 bytes). A list that is looked up again is counted once, when it
+   commits. Depth fills are not counted.
+2. One list commits in a cycle at most, so each count grows by 0, 1 or 2 in a
+   cycle, and the two tiles of a list count in the same cycle.
+3. A tile hits when its line is valid at the lookup, which includes a line
+   whose fill is still in flight. Two lists of a request that name the same
+   tile therefore give two probes and at most one miss. A probe that found the
+   line valid counts as a hit even when an error beat drops the line before
+   the list commits. The hits are TEXTURE_PROBES - TEXTURE_MISSES.
+4. Each count saturates at 0xFFFFFFFF. A count of 0xFFFFFFFE that takes 2
+   becomes 0xFFFFFFFF, and 0xFFFFFFFF stays until a reset or a clear.
+5. Reset sets both counts to 0. In scan the count flops are in the chains, so
+   after scan the counts are arbitrary until a reset or a clear.
+6. A write to CONTROL with CLEAR_STATISTICS at 1 sets both counts to 0 on the
+   clock edge after the write is performed, the edge at which MBIST_START
+   starts the memory test. INVALIDATE and MBIST_START of the same write act as
+   they do alone. A CONTROL write with CLEAR_STATISTICS at 0 leaves the counts.
+7. The clearing write waits until the unit is idle with commands held (section
+   9.1), so no probe can meet the clear. The rule for that cycle is still
+   defined: the clear acts first and the probes of the cycle are counted, so a
+   count becomes 0, 1 or 2, as a status event in the cycle of its clearing
+   write keeps its bit (section 9.9).
+8. INVALIDATE, a write to PICTURE_SIZE or to a base register, and the memory
+   test neither clear nor count. The memory test runs with commands held and
+   the unit idle, and commands accepted before its start finish first and are
+   counted. After the test every line is invalid, so the next probe of each
+   tile misses.
+9. A read returns the count held in the cycle before the edge that raises
+   ``reg_ack``, with all 32 bits from that one cycle, so a changing count
+   never reads torn. Probes counted at that edge are not included, and a read
+   that follows a clearing write never returns a count from before the clear.
+10. With PICTURE_SIZE within the limits of table 6 the row of every list lies
+    in the picture. For a PICTURE_SIZE outside those limits the counts are
+    unspecified.
+
+Every miss is one luma and one chroma fill, so with the unit idle
+TEXTURE_MISSES equals the luma bursts issued since the last reset or clear,
+and the texture traffic is 192 bytes a miss. Which probes miss depends on the
+order of probes and fills wherever a set must replace a line. Where no texture
+set receives more than four different tiles between invalidates and no error
+beat arrives, TEXTURE_MISSES after an invalidate is exactly the number of
+different tiles probed. Otherwise the victim of a miss depends on the lines
+that queued requests pin at that moment, which follow the fill latency and the
+output's back-pressure, and so do the later misses in that set. After an error
+beat the failed tile misses again when it is next probed, and so may one more
+line of its set (section 9.7). In every case, counted from a write that sets
+both INVALIDATE and CLEAR_STATISTICS, TEXTURE_MISSES is at least the number
+of different tiles probed and at most TEXTURE_PROBES.
+
+The two counts are read by two accesses, so while the unit is busy they come
+from different cycles. For a consistent pair of one picture, software stops
+the commands of the next picture at their source, waits until the last beat of
+the picture has been taken and STATUS.BUSY reads 0, reads TEXTURE_PROBES and
+TEXTURE_MISSES, and then writes CONTROL with INVALIDATE and CLEAR_STATISTICS
+at 1 (0x005) before it lets the next picture's first command go. STATUS.BUSY
+at 0 does not hold commands at the port. A command of the next picture that
+the unit accepts before it sees the clearing write finishes first, so its
+probes are counted and then cleared, and it also runs before the invalidate
+(section 9.3).
 
 10 Reset
 ========
