@@ -20,6 +20,10 @@ hardened partition. Samples are 8 bits, chroma is 4:2:0, pictures are at most
 4096 x 4096 luma samples, and the vertical disparity of view synthesis is zero,
 so every texture filter is horizontal.
 
+Release 1.1 adds two counters of the texture cache's probes and misses, read
+through the register port, as an ECO on the routed layout of release 1.0
+(section 14).
+
 The ports, command and output formats, register map, and the outcome of every
 meeting of requests are given in the interface specification (BVSP unit
 interface). The integration notes give what the SoC must provide.
@@ -186,36 +190,38 @@ are instantiated only through the wrappers ``bvsp_sram``, ``bvsp_clock_gate`` an
 
 .. table:: Table 4  Units
 
-   ==========================  ==============================================================
-   module                      function
-   ==========================  ==============================================================
-   ``bvsp_intake``             command skid buffer and decode, region walker, depth tag probe
-                               one region ahead, chain issue rule
-   ``bvsp_depth_cache``        four depth banks, 64 direct-mapped tags in flops, read
-                               schedule, tile fill requests
-   ``bvsp_depth_split``        corner select, split decision, sub-block maxima
-   ``bvsp_disparity_table``    one macro with four 16-bit disparities per depth value,
-                               register writes
-   ``bvsp_texture_address``    reference position and fraction of each sub-block and list,
-                               placed beside the table
-   ``bvsp_texture_cache``      request queue, tag probe, 32 sets of 4 ways with tags in flops,
-                               pseudo-LRU, pending and pinned lines, fills, eight luma and
-                               four chroma banks
-   ``bvsp_texture_align``      word rotation and byte shift from 768 bank bits into the
-                               lanes, picture-edge replication
-   ``bvsp_luma_filter``        one HEVC 8-tap horizontal lane, ``LUMA_LANES`` instances
-   ``bvsp_chroma_filter``      one HEVC 4-tap horizontal lane, ``LUMA_LANES / 2`` instances
-   ``bvsp_bipred``             uni-prediction rounding, bi-prediction average, clipping
-   ``bvsp_output``             region reorder for 4x8 splits, output buffer with credits,
-                               192-bit handshake
-   ``bvsp_axi_read``           AXI4 read master for depth and texture fills, beats routed by
-                               RID
-   ``bvsp_registers``          register-port synchronizer, register file, table writes,
-                               status
-   ``bvsp_mbist``              March C- controller
-   ``bvsp_mbist_collar``       test multiplexers, compare and scan bypass at one macro
-   ``bvsp_reset``              reset synchronizer with its scan bypass
-   ==========================  ==============================================================
+   ============================  ==============================================================
+   module                        function
+   ============================  ==============================================================
+   ``bvsp_intake``               command skid buffer and decode, region walker, depth tag probe
+                                 one region ahead, chain issue rule
+   ``bvsp_depth_cache``          four depth banks, 64 direct-mapped tags in flops, read
+                                 schedule, tile fill requests
+   ``bvsp_depth_split``          corner select, split decision, sub-block maxima
+   ``bvsp_disparity_table``      one macro with four 16-bit disparities per depth value,
+                                 register writes
+   ``bvsp_texture_address``      reference position and fraction of each sub-block and list,
+                                 placed beside the table
+   ``bvsp_texture_cache``        request queue, tag probe, 32 sets of 4 ways with tags in flops,
+                                 pseudo-LRU, pending and pinned lines, fills, eight luma and
+                                 four chroma banks
+   ``bvsp_texture_statistics``   probe and miss counters of the texture cache, instantiated in
+                                 ``bvsp_texture_cache`` (release 1.1)
+   ``bvsp_texture_align``        word rotation and byte shift from 768 bank bits into the
+                                 lanes, picture-edge replication
+   ``bvsp_luma_filter``          one HEVC 8-tap horizontal lane, ``LUMA_LANES`` instances
+   ``bvsp_chroma_filter``        one HEVC 4-tap horizontal lane, ``LUMA_LANES / 2`` instances
+   ``bvsp_bipred``               uni-prediction rounding, bi-prediction average, clipping
+   ``bvsp_output``               region reorder for 4x8 splits, output buffer with credits,
+                                 192-bit handshake
+   ``bvsp_axi_read``             AXI4 read master for depth and texture fills, beats routed by
+                                 RID
+   ``bvsp_registers``            register-port synchronizer, register file, table writes,
+                                 status
+   ``bvsp_mbist``                March C- controller
+   ``bvsp_mbist_collar``         test multiplexers, compare and scan bypass at one macro
+   ``bvsp_reset``                reset synchronizer with its scan bypass
+   ============================  ==============================================================
 
 ``LUMA_LANES`` sets the size of the interpolator and is 8 or 16, because a lane
 row is one region row of 8 samples. At 16 lanes a read slot filters two luma
@@ -670,7 +676,9 @@ most 80 ps, macro clock pins and collar flops included, at every corner in
 every mode. Each macro clock pin sits on the same leaf as its collar flops.
 Clock gates (``ICGx*`` cells behind ``bvsp_clock_gate``) gate each pipeline
 stage group and every rarely written register bank (tags, configuration,
-bypass registers). Their test enable is ``scan_enable``. The synchronized reset
+bypass registers). The 65 flops of the texture-cache statistics are the one
+exception and run on the ungated clock (section 14.2). The test enable of
+the gates is ``scan_enable``. The synchronized reset
 is ORed into the enable of every gate whose flops have a reset, so the reset
 reaches them even while their own enable is low.
 
@@ -712,8 +720,10 @@ writes therefore take effect between commands, and a write during the memory
 test stays pending and unacknowledged until the test is done. A write to
 PICTURE_SIZE or to any base register also invalidates both caches, and
 software writes CONTROL.INVALIDATE before the first command of each new
-picture, because a buffer can be reused at the same address. The register map
-is given in the interface specification, section 6.
+picture, because a buffer can be reused at the same address. TEXTURE_PROBES
+and TEXTURE_MISSES are read at once like every register, and a CONTROL write
+with CLEAR_STATISTICS clears them (section 14). The register map is given in
+the interface specification, section 6.
 
 8 Modes
 =======
@@ -1169,6 +1179,7 @@ multicycle path. SLVT cells are at most 25% of all cells.
 
 Table 22 gives the figures of run r017 (in runs/), release 1.0: ``make
 signoff`` from a clean checkout of commit 1b74b70 with an empty build folder.
+The figures of release 1.1 come from the ECO's own run (section 14.3).
 The synthesized rows come from the flow's synthesis at 8 lanes, with the count at
 16 lanes beside them. Synthesized cell counts come from Yosys on the SS
 libraries, before scan and hold repair. Clock figures are the project's own
@@ -1217,3 +1228,192 @@ at global routing (routing step 1) end above 8 ps; the two endpoints under
 flavour but for their launching registers, which setup keeps as they are.
 Run r015 read 350.3 ps of insertion at SS behind one RVT clock gate; the
 clock swap of routing step 4 brings it to 326.5 ps in runs r016 and r017.
+
+14 Texture-cache statistics
+===========================
+
+Release 1.1 counts the work of the texture cache, so that the SoC can size the
+memory bandwidth of its two decoder pipelines for each picture. TEXTURE_PROBES
+counts the tiles that the cache looks up, and TEXTURE_MISSES the lookups that
+allocate a line and issue its fill. Firmware clears both with
+CONTROL.CLEAR_STATISTICS and reads them through the register port. The
+registers, the counting rules and their meeting with other requests are given
+in the interface specification, sections 6 and 9.10.
+
+14.1 Counters
+-------------
+
+``bvsp_texture_statistics`` is instantiated in ``bvsp_texture_cache`` as
+``u_statistics`` and holds two 32-bit saturating counters. Its events are the
+commit signals of the probe stage for each tile column parity p (0 even, 1
+odd): ``touch[p]`` (``probe_go`` and ``probe_need[p]``) counts a probe and
+``allocate[p]`` (``probe_go`` and ``lookup_miss[p]``) a miss. A list that
+waits for a free way or for fill room is looked up again without ``probe_go``,
+so it is counted once. A counter adds 0, 1 or 2 in a cycle and stops at
+0xFFFFFFFF. A clear sets it to 0 and adds the events of the same cycle.
+
+``bvsp_registers`` registers the clear as a pulse, ``clear_statistics``, set
+on the edge at which a CONTROL write with bit 2 is performed, in the same
+block as ``mbist_start``, so the counters clear on the next edge. Its read
+multiplexer takes the counts at 0x060 and 0x064 into ``reg_rdata``, which is
+loaded in one edge like every other register. The top ``bvsp`` connects the
+two modules. Table 23 gives the ports that the change adds.
+
+.. table:: Table 23  Ports added in release 1.1
+
+   ===========================  ====================  =====  =====  ==================================
+   module                       port                  dir    width  function
+   ===========================  ====================  =====  =====  ==================================
+   ``bvsp_texture_statistics``  ``clk``               in     1      core clock, not gated
+   ``bvsp_texture_statistics``  ``reset``             in     1      synchronous reset of the unit
+   ``bvsp_texture_statistics``  ``clear``             in     1      clears both counts
+   ``bvsp_texture_statistics``  ``probe``             in     2      tiles probed, by parity
+   ``bvsp_texture_statistics``  ``miss``              in     2      tiles allocated, by parity
+   ``bvsp_texture_statistics``  ``probes``            out    32     TEXTURE_PROBES
+   ``bvsp_texture_statistics``  ``misses``            out    32     TEXTURE_MISSES
+   ``bvsp_texture_cache``       ``clear_statistics``  in     1      from ``bvsp_registers``
+   ``bvsp_texture_cache``       ``texture_probes``    out    32     TEXTURE_PROBES
+   ``bvsp_texture_cache``       ``texture_misses``    out    32     TEXTURE_MISSES
+   ``bvsp_registers``           ``texture_probes``    in     32     read at 0x060
+   ``bvsp_registers``           ``texture_misses``    in     32     read at 0x064
+   ``bvsp_registers``           ``clear_statistics``  out    1      registered clear pulse
+   ===========================  ====================  =====  =====  ==================================
+
+The change adds 65 flops: the 64 count bits and the clear pulse. Their cells
+and the block's new totals come from the ECO's run and are entered here from
+its record.
+
+14.2 Clock, reset and scan
+--------------------------
+
+The 65 flops run on the core clock with no clock gate. A count bit reloads
+its own value through a multiplexer at its D input while no event and no clear
+come. Every other rarely written register bank of the unit is gated (section
+6), and these flops are the exception for two reasons. The ECO keeps the clock
+tree of release 1.0 frozen (section 14.3), and a gate would be a new cell in
+it. The power that a gate could save is small. At TT an ``SDFHx1`` clock pin
+takes about 0.8 fJ a cycle (0.48 fF of pin capacitance and about 0.55 fJ of
+internal energy in the TT Liberty), so the 65 flops draw about 0.05 mW at
+1.0 GHz without their leaf wires (estimate). They add about 0.4% to the 14,679
+flops of release 1.0.
+
+The counters are reset by the unit's synchronous reset. In scan they are scan
+flops in the eight chains, so their counts after scan are arbitrary until a
+reset or a clear.
+
+14.3 ECO on release 1.0
+-----------------------
+
+The change is made as an ECO on the routed database of release 1.0 (tag v1.0,
+commit 1b74b70, run r017). Its floorplan, placement, clock tree and pin
+positions stay, and decoder assembly keeps its abstract. The requirements ask
+that the frozen design's RTL and scripts stay as they are, so that make
+rebuilds its database. The RTL, the testbench, the reference model, the case
+generator, ``design.json``, ``flow/`` and ``constraints/`` therefore stay as
+release 1.0 and build the start of the ECO. The change lives in three patches,
+``eco/rtl.patch`` (RTL and ``design.json``), ``eco/model.patch`` (reference
+model and case generator) and ``eco/bench.patch`` (testbench).
+``make eco-source`` copies the sources to ``build/eco/src``, applies the
+patches in name order and runs the patched case generator there. It fails
+unless every case file that the generator writes is the one committed in
+``tests/cases``, where the new case files are kept because the testbench runs
+from the project's root. It then writes the design description that the
+sign-off configuration of release 1.1 names. Table 24 gives the steps on the
+database.
+
+.. table:: Table 24  ECO steps
+
+   ==============  ==========================================================================
+   step            work
+   ==============  ==========================================================================
+   start           ``make`` builds release 1.0's final database from the frozen sources, and
+                   its md5 must equal that of run r017
+   resynthesis     ``flow/synth.tcl`` on the patched copy gives the netlist against which
+                   equivalence is proved. The new registers are those of this netlist that
+                   the start lacks, and their committed list names them in every later step
+   new registers   fan-in cones copied from the resynthesis, cut at registers, ports and the
+                   synchronized reset net, which the new flops take from the nearest buffer
+                   of the existing reset tree
+   read data       the D input of each ``reg_rdata`` bit becomes its old D ORed with the
+                   selected count bit, loaded in the DECODE state, which is decoded from its
+                   one-hot state bit alone, with one fast OR2 at each flop and the selects
+                   from buffered address taps. The step fails under 10 ps of setup slack at
+                   SS on any of the 32 D pins
+   placement       fill removed, new cells placed in free sites beside their drivers and
+                   loads with every start cell locked, and no start cell or macro moved. The
+                   new flops are ``SDFHx1`` scan flops
+   clock           each new flop joins a near ungated clock leaf that drives no macro or
+                   collar flop and no endpoint under 20 ps of slack, a few flops a leaf,
+                   within 345 ps of insertion at SS, 80 ps of skew and the slew limits
+   scan            8 or 9 new flops a chain, the shortest chains first, each spliced between
+                   two adjacent chain flops on the flop side of any scan input buffer, and
+                   the chain map written again
+   routing         incremental global routing around the edits, then detailed routing
+   hold            new and changed endpoints at least 8 ps at FF in ``func`` and ``shift``,
+                   and every start endpoint at least 6 ps and no less than in run r017
+   views           fill, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode,
+                   chain map and memory-test map
+   sign-off        own configuration with the same limits. The frozen check starts from
+                   release 1.0's final database and keeps ports, pins, pin order, outline,
+                   placement and clock tree, with the new flops and any removed fill cell
+                   that the placement check counts listed as exceptions with their reason
+   ==============  ==========================================================================
+
+The cells added, the chain lengths and the timing, clock and hold figures of
+release 1.1 come from the ECO's run and are entered here from its record.
+
+14.4 Expected counts
+--------------------
+
+The reference model gives the probes of every case exactly and bounds its
+misses (``eco/model.patch``). ``list_tiles`` forms the tiles of one list as
+the probe stage does. The left column is that of ``xRef - 3`` and the right
+column that of ``xRef + wS + 3``, each clamped on its own into the picture
+(column 0 left of it, the last tile column right of it). Columns of equal
+parity give their one tile, and columns of opposite parity both tiles. A row
+below the picture gives none. ``texture_probes`` takes the regions in raster
+order, sub-block 0 before 1 and list 0 before list 1, which is the order in
+which the lists commit whatever the timing, so TEXTURE_PROBES is exact.
+
+``TextureStatistics`` follows each of the 32 sets. It keeps every content of
+up to four lines that the set can reach, with the fewest and the most misses
+on the way. A probe of a line in the content hits. Otherwise it misses, and
+the line takes an invalid way while there is one (without error beats an
+invalid way is never pinned), or else replaces any line but one that an
+earlier list of the same sub-block named, which that sub-block's queue entry
+pins. The real victim, chosen by the pins and the pseudo-LRU bits, is one of
+these choices, so TEXTURE_MISSES lies between the sums of the fewest and of
+the most misses over the sets. Where no set receives more than four lines, one
+content remains and the bounds are equal. Error beats are not modelled.
+
+The patched generator writes ``tests/cases/NAME_statistics.hex`` for the
+cases of table 25, with three words of eight hex digits after its comment
+lines: TEXTURE_PROBES, the least TEXTURE_MISSES and the most, counted from a
+clear at the first command of the case to the end of its last.
+
+.. table:: Table 25  Cases with expected counts
+
+   ============================  ==================================================================
+   case                          cache at the first command
+   ============================  ==================================================================
+   ``workload``                  empty, after an invalidate. Every tile then stays resident, so a
+                                 further pass gives the same probes and no miss
+   ``random1_a``, ``random2_a``  empty, after start-up
+   ``random1_b``, ``random2_b``  empty, after the PICTURE_SIZE write of scene b
+   ``edges_a``                   empty, after start-up
+   ``overrun``                   the lines that ``edges_a`` leaves, as the testbench runs it next
+   ``edges_b``                   empty, after the PICTURE_SIZE write of scene b
+   ``resident``                  empty, after start-up. Every line misses once (128 misses), and
+                                 a further pass gives no miss
+   ============================  ==================================================================
+
+The bounds hold for runs without error beats. In every run TEXTURE_PROBES
+must equal the model's count, and with the unit idle TEXTURE_MISSES must equal
+the luma fills issued since the clear and lie between the number of different
+tiles probed and TEXTURE_PROBES. Saturation and the upper count bits cannot be
+reached in a top-level run (2^32 probes take over two seconds of simulated
+time), so they are checked on ``bvsp_texture_statistics`` alone, with counts
+preloaded near 0xFFFFFFFF. The model's self-test (``python3
+model/bvsp_model.py`` in the patched copy) checks list tiles at both picture
+edges and at tile boundaries, and the bounds of a set that takes a fifth line,
+against values worked out by hand.
