@@ -4,6 +4,8 @@
 # ==============================================================================
 
 import argparse
+import json
+import os
 import re
 import sys
 
@@ -29,6 +31,18 @@ def main():
         text = open(args.stat_report).read()
     except OSError as error:
         sys.exit(f"unit counts: {error}")
+
+    # Yosys's tee writes the Liberty reader's messages ahead of the JSON
+    # document, which is kept alone.
+    stat_json = os.path.join(os.path.dirname(args.stat_report), "stat.json")
+    try:
+        lines = open(stat_json).read().splitlines()
+        document = json.loads("\n".join(lines[lines.index("{"):]))
+        document["design"]["num_cells"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"unit counts: no JSON document with a cell count in {stat_json}: {error!r}")
+    with open(stat_json, "w") as handle:
+        handle.write(json.dumps(document, indent=2) + "\n")
     if "=== design hierarchy ===" not in text:
         sys.exit(f"unit counts: no design hierarchy in {args.stat_report}")
     hierarchy = text[text.index("=== design hierarchy ==="):]
