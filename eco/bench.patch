@@ -1,6 +1,6 @@
 diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
 --- a/tb/bvsp_tb.sv	2026-12-26 03:37:07.566909908 +0000
-+++ b/tb/bvsp_tb.sv	2026-12-26 03:41:33.904405362 +0000
++++ b/tb/bvsp_tb.sv	2026-12-26 03:54:16.772194673 +0000
 @@ -19,9 +19,12 @@
    localparam logic [11:0] LUMA_BASE        = 12'h020;
    localparam logic [11:0] CHROMA_BASE      = 12'h024;
@@ -16,50 +16,78 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
  
    localparam logic [31:0] STATUS_BUSY           = 32'h0000_0001;
    localparam logic [31:0] STATUS_TABLE_LOADED   = 32'h0000_0002;
-@@ -805,6 +808,8 @@
-     u_memory.enabled = 1'b1;
+@@ -806,6 +809,7 @@
      table_unloaded = 1'b1;
      use_alternate  = 1'b0;
-+    luma_mark      = texture_bursts[1];
-+    chroma_mark    = texture_bursts[2];
      resets++;
++    mark_statistics();
    endtask
  
-@@ -890,6 +895,191 @@
+   // One edge after the release the synchronizer still holds the unit in
+@@ -890,6 +894,225 @@
    endfunction
  
    // ==========================================================================
 +  // Texture statistics
 +  // ==========================================================================
 +
-+  // Bursts taken at the AXI port, by ARID, and the luma and chroma counts at
-+  // the last reset or CLEAR_STATISTICS. Every miss fills one luma and one
-+  // chroma tile, so TEXTURE_MISSES must equal both differences at idle.
++  // Bursts taken at the AXI port, by ARID, luma and chroma bursts that
++  // carried an error beat, and their counts at the last reset or
++  // CLEAR_STATISTICS. Every miss fills one luma and one chroma tile, so
++  // TEXTURE_MISSES must equal both differences at idle.
 +  int          texture_bursts [4] = '{0, 0, 0, 0};
++  int          failed_bursts      = 0;
++  bit          burst_failing [4]  = '{0, 0, 0, 0};
 +  int          luma_mark          = 0;
 +  int          chroma_mark        = 0;
++  int          failed_mark        = 0;
 +  logic [31:0] statistics_file [3];
 +
 +  always @(posedge clk) begin
-+    if (rst_n === 1'b1 && m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && !$isunknown(m_axi_arid)) begin
-+      texture_bursts[m_axi_arid]++;
++    if (rst_n !== 1'b1) begin
++      burst_failing = '{0, 0, 0, 0};
++    end else begin
++      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1 && !$isunknown(m_axi_arid)) begin
++        texture_bursts[m_axi_arid]++;
++      end
++      if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1 && !$isunknown(m_axi_rid)) begin
++        burst_failing[m_axi_rid] |= m_axi_rresp !== 2'b00;
++        if (m_axi_rlast === 1'b1) begin
++          failed_bursts += int'(burst_failing[m_axi_rid] && (m_axi_rid == 2'd1 || m_axi_rid == 2'd2));
++          burst_failing[m_axi_rid] = 1'b0;
++        end
++      end
 +    end
 +  end
 +
-+  // Probes, fewest misses and most misses of one part of a case, exact when
-+  // the fewest and most are equal. A case without a file returns 0.
++  function automatic void mark_statistics();
++    luma_mark   = texture_bursts[1];
++    chroma_mark = texture_bursts[2];
++    failed_mark = failed_bursts;
++  endfunction
++
++  // Probes, fewest misses and most misses of one part of a case without
++  // error beats, exact where the fewest and most are equal. Lines that begin
++  // with // are comments. A case without a file returns 0.
 +  function automatic bit load_statistics(input string name);
 +    int          handle;
 +    int          words;
 +    logic [31:0] word;
 +    string       path;
++    string       line;
 +    path   = {"tests/cases/", name, "_statistics.hex"};
 +    handle = $fopen(path, "r");
 +    if (handle == 0) begin
 +      return 1'b0;
 +    end
 +    words = 0;
-+    while ($fscanf(handle, "%h", word) == 1) begin
++    while ($fgets(line, handle) > 0) begin
++      if (line.len() >= 2 && line.substr(0, 1) == "//") begin
++        continue;
++      end
++      if ($sscanf(line, "%h", word) != 1) begin
++        continue;
++      end
 +      if (words < 3) begin
 +        statistics_file[words] = word;
 +      end
@@ -99,24 +127,28 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
 +
 +  task automatic clear_statistics(input logic [31:0] control = 32'd0, input string what = "");
 +    register_write(CONTROL, CONTROL_CLEAR_STATISTICS | control);
-+    luma_mark   = texture_bursts[1];
-+    chroma_mark = texture_bursts[2];
++    mark_statistics();
 +    expect_statistics(32'd0, 32'd0, {"after CLEAR_STATISTICS", what});
 +  endtask
 +
 +  // The counts at idle after the commands of one part of a case, counted from
 +  // the last reset or clear. A part without a statistics file is held to the
-+  // fills alone, and one whose file is required fails without it.
++  // fills alone, and one whose file is required fails without it. A failed
++  // fill lets its tile and one more line of its set miss again, so each luma
++  // or chroma burst with an error beat raises the most misses by 2.
 +  task automatic check_statistics(input string name, input bit required, output logic [31:0] probes,
 +                                  output logic [31:0] misses);
-+    int luma_fills;
-+    int chroma_fills;
++    int     luma_fills;
++    int     chroma_fills;
++    int     failed;
++    longint most;
 +    wait_unit_idle();
 +    read_statistics(probes, misses);
 +    luma_fills   = texture_bursts[1] - luma_mark;
 +    chroma_fills = texture_bursts[2] - chroma_mark;
-+    $display("texture statistics of %s: %0d probes, %0d misses, %0d luma and %0d chroma fills",
-+             (name == "") ? "the part" : name, probes, misses, luma_fills, chroma_fills);
++    failed       = failed_bursts - failed_mark;
++    $display("texture statistics of %s: %0d probes, %0d misses, %0d luma and %0d chroma fills, %0d of them failed",
++             (name == "") ? "the part" : name, probes, misses, luma_fills, chroma_fills, failed);
 +    if (misses !== 32'(luma_fills) || misses !== 32'(chroma_fills)) begin
 +      error($sformatf("%s: TEXTURE_MISSES reads %0d, but %0d luma and %0d chroma tiles were fetched", name, misses,
 +                      luma_fills, chroma_fills));
@@ -138,9 +170,10 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
 +    if (probes !== statistics_file[0]) begin
 +      error($sformatf("%s: TEXTURE_PROBES reads %0d, expected %0d", name, probes, statistics_file[0]));
 +    end
-+    if (misses < statistics_file[1] || misses > statistics_file[2]) begin
-+      error($sformatf("%s: TEXTURE_MISSES reads %0d, expected %0d to %0d", name, misses, statistics_file[1],
-+                      statistics_file[2]));
++    most = longint'(statistics_file[2]) + 2 * failed;
++    if (misses < statistics_file[1] || longint'(misses) > most) begin
++      error($sformatf("%s: TEXTURE_MISSES reads %0d, expected %0d to %0d with %0d failed fills", name, misses,
++                      statistics_file[1], most, failed));
 +    end
 +  endtask
 +
@@ -217,7 +250,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
    // Test: workload
    // ==========================================================================
  
-@@ -903,17 +1093,23 @@
+@@ -903,17 +1126,23 @@
      int     lanes;
      string  source;
      real    rate;
@@ -242,7 +275,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
  
      // four passes on hits, timed between the ends of the first and the last
      u_memory.clear_statistics();
-@@ -953,9 +1149,19 @@
+@@ -953,9 +1182,19 @@
                        lanes, hit_cycles));
      end
  
@@ -264,7 +297,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
        u_memory.configure(latency, latency, 0, 0, 0, 1'b1);
        u_memory.clear_statistics();
        from_cycle = cycle;
-@@ -965,6 +1171,7 @@
+@@ -965,6 +1204,7 @@
        $display("workload with misses at latency %0d: %0d regions in %0d cycles, %0d fills", latency, case_regions,
                 last_beat_cycle - from_cycle, u_memory.bursts_accepted);
        $display("FIGURE bipred_regions_per_us_miss%0d %0.2f", latency, rate);
@@ -272,7 +305,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
      end
      expect_register(STATUS, STATUS_ALL, STATUS_TABLE_LOADED, "status after the workload");
    endtask
-@@ -978,6 +1185,10 @@
+@@ -978,6 +1218,10 @@
      int          earlier [logic [31:0]];
      longint      since;
      logic [31:0] data;
@@ -283,7 +316,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
  
      start_unit("scene_a");
      u_memory.configure(5, 40, 20, 20, 0, 1'b1);
-@@ -987,6 +1198,10 @@
+@@ -987,6 +1231,10 @@
      queue_commands(0, case_commands);
      wait_drained();
      earlier = u_memory.fetched;
@@ -294,7 +327,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
  
      // started by pin
      wait_cycles(10);
-@@ -1004,6 +1219,7 @@
+@@ -1004,6 +1252,7 @@
      expect_register(STATUS, STATUS_ALL, STATUS_MBIST_DONE, "status after the memory test");
      expect_register(MBIST_FAIL_MAP, 32'h0001_FFFF, 32'd0, "fail map after a passing test");
      expect_register(MBIST_FIRST_FAIL, 32'h8000_0000, 32'd0, "first fail after a passing test");
@@ -302,7 +335,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
  
      // started by register
      register_write(CONTROL, CONTROL_MBIST_START);
-@@ -1018,6 +1234,7 @@
+@@ -1018,6 +1267,7 @@
        error($sformatf("register-started memory test: %0d cycles, mbist_fail %b", cycles, mbist_fail));
      end
      expect_register(STATUS, STATUS_ALL, STATUS_MBIST_DONE, "status after the second memory test");
@@ -310,7 +343,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
  
      // commands again, from fresh fills
      load_table();
-@@ -1030,6 +1247,24 @@
+@@ -1030,6 +1280,24 @@
          error($sformatf("tile 0x%08x was not fetched again after the memory test", address));
        end
      end
@@ -335,7 +368,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
    endtask
  
    task automatic test_mbist_fault();
-@@ -1082,21 +1317,34 @@
+@@ -1082,21 +1350,34 @@
    task automatic test_random();
      int          variant;
      logic [31:0] data;
@@ -372,7 +405,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
  
      // sticky status
      wait_cycles(20);
-@@ -1118,6 +1366,9 @@
+@@ -1118,6 +1399,9 @@
    // ==========================================================================
  
    task automatic test_edges();
@@ -382,7 +415,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
      start_unit("scene_a");
      u_memory.configure(1, 40, 20, 20, 0, 1'b1);
      ready_varying       = 1'b1;
-@@ -1129,20 +1380,25 @@
+@@ -1129,20 +1413,25 @@
      wait_cycles(10);
      expect_register(STATUS, STATUS_ALL, STATUS_TABLE_LOADED | STATUS_EMPTY_COMMAND, "status after an empty command");
      register_write(STATUS, STATUS_EMPTY_COMMAND);
@@ -408,7 +441,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1158,6 +1414,8 @@
+@@ -1158,6 +1447,8 @@
      int          after;
      int          fills;
      longint      first_write_cycle;
@@ -417,7 +450,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
  
      reset_unit();
  
-@@ -1166,6 +1424,7 @@
+@@ -1166,6 +1457,7 @@
      expect_register(CONTROL, 32'hFFFF_FFFF, 32'd0, "control reads zero");
      expect_register(MBIST_FAIL_MAP, 32'hFFFF_FFFF, 32'd0, "fail map after reset");
      expect_register(MBIST_FIRST_FAIL, 32'h8000_0000, 32'd0, "first fail after reset");
@@ -425,7 +458,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
      unmapped = '{12'h02C, 12'h03C, 12'h04C, 12'h05C, 12'h060, 12'h800, 12'hFFC};
      foreach (unmapped[i]) begin
        register_write(unmapped[i], 32'hFFFF_FFFF);
-@@ -1339,8 +1598,14 @@
+@@ -1339,8 +1631,14 @@
      end
      expect_register(TABLE_DATA_LOW, 32'hFFFF_FFFF, 32'hC3A5_5A3C, "table data low");
      expect_register(CHROMA_BASE + 12'h030, 32'hFFFF_FFFF, 32'h9933_2040, "chroma base 3");
@@ -440,7 +473,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
      expect_register(PICTURE_SIZE, 32'hFFFF_FFFF, 32'd0, "picture size after reset");
      expect_register(TABLE_INDEX, 32'hFFFF_FFFF, 32'd0, "table index after reset");
      expect_register(TABLE_DATA_LOW, 32'hFFFF_FFFF, 32'd0, "table data low after reset");
-@@ -1355,7 +1620,9 @@
+@@ -1355,7 +1653,9 @@
    // Test: resets
    // ==========================================================================
  
@@ -451,7 +484,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
  
    task automatic run_batch(input int count);
      queue_commands(next_command, count);
-@@ -1375,6 +1642,9 @@
+@@ -1375,6 +1675,9 @@
        error($sformatf("status 0x%08x, mbist_done %b, mbist_fail %b right after reset", data, mbist_done, mbist_fail));
      end
      wait_drained(2000);
@@ -461,7 +494,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
      program_scene();
      if (whole_table) begin
        load_table();
-@@ -1385,6 +1655,8 @@
+@@ -1385,6 +1688,8 @@
      register_write(STATUS, STATUS_EMPTY_COMMAND | STATUS_TABLE_UNLOADED);
      expect_register(STATUS, STATUS_ALL, STATUS_TABLE_LOADED, "status after recovery");
      run_batch(3);
@@ -470,7 +503,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
    endtask
  
    // The reset comes at the first beat of a bi-predicted PU of four 8x4
-@@ -1604,6 +1876,13 @@
+@@ -1604,6 +1909,13 @@
      wait_cycles(random_range(1, 3));
      reset_now("twice, second");
      recover(1'b0);
@@ -484,7 +517,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1916,6 +2195,9 @@
+@@ -1916,6 +2228,9 @@
      int          total   [logic [31:0]];
      int          spare   [32];
      int          replaced [logic [31:0]];
@@ -494,7 +527,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
      bit          failed_lines [logic [31:0]];
      logic [31:0] key;
      int          set;
-@@ -1967,8 +2249,10 @@
+@@ -1967,8 +2282,10 @@
      end
      expect_register(STATUS, STATUS_AXI_ERROR, STATUS_AXI_ERROR, "AXI_ERROR after the error beats");
      register_write(STATUS, STATUS_AXI_ERROR);
@@ -505,7 +538,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
      u_memory.clear_statistics();
      queue_commands(0, case_commands);
      wait_drained();
-@@ -2014,7 +2298,14 @@
+@@ -2014,7 +2331,14 @@
        end
      end
  
@@ -520,7 +553,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
      u_memory.clear_statistics();
      queue_commands(0, case_commands);
      wait_drained();
-@@ -2022,6 +2313,11 @@
+@@ -2022,6 +2346,11 @@
        error($sformatf("the last pass made %0d depth, %0d luma and %0d chroma fills", u_memory.id_bursts[0],
                        u_memory.id_bursts[1], u_memory.id_bursts[2]));
      end
@@ -534,7 +567,7 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
  
 diff -ruN a/tb/units/bvsp_texture_statistics_tb.sv b/tb/units/bvsp_texture_statistics_tb.sv
 --- a/tb/units/bvsp_texture_statistics_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/units/bvsp_texture_statistics_tb.sv	2026-12-26 03:44:06.080426590 +0000
++++ b/tb/units/bvsp_texture_statistics_tb.sv	2026-12-26 03:54:02.372686569 +0000
 @@ -0,0 +1,323 @@
 +// ============================================================================
 +// bvsp_texture_statistics_tb.sv : unit testbench of the texture-cache counts
@@ -861,7 +894,7 @@ diff -ruN a/tb/units/bvsp_texture_statistics_tb.sv b/tb/units/bvsp_texture_stati
 +endmodule
 diff -ruN a/tb/units/run.sh b/tb/units/run.sh
 --- a/tb/units/run.sh	2026-12-26 03:37:07.567659150 +0000
-+++ b/tb/units/run.sh	2026-12-26 03:44:01.767312244 +0000
++++ b/tb/units/run.sh	2026-12-26 03:54:02.372759796 +0000
 @@ -4,7 +4,8 @@
  # ==============================================================================
  # Usage: tb/units/run.sh BUILD_DIR [RTL_DIR [TEST ...]]
