@@ -378,8 +378,12 @@ reads 0. Each part is counted from the reset or the CLEAR_STATISTICS write
 before it. TEXTURE_PROBES must equal the probes of
 ``tests/cases/NAME_statistics.hex``, and TEXTURE_MISSES must lie between its
 fewest and most misses, which are equal where the model fixes the count. The
+files give the misses without error beats. Each luma or chroma burst with an
+error beat raises the most misses by 2, because the failed tile and one more
+line of its set may miss again (interface specification, section 9.10). The
 file is required for the workload and random cases, and a missing or malformed
-file fails the run. The other cases are held to their file where one exists.
+file fails the run. The edge and resident cases are held to their files as
+well, and the memory-test case, which has none, to its fills alone.
 
 A miss allocates a texture line, whose fill is one luma and one chroma burst.
 TEXTURE_MISSES must therefore also equal the ARID 1 bursts and the ARID 2
@@ -396,8 +400,9 @@ unit, so every run also passes on a netlist.
    ==========================================================================  ===========================
    Both counts read 0 after reset and start-up, so reset clears them and the   workload, random,
    size, base, table and INVALIDATE writes count nothing.                      registers
-   Probes exact and misses within the file's range, for the warm-up pass, the  workload, random
-   two passes from an empty cache and both parts of each random case.
+   Probes exact and misses within the file's range, for the warm-up pass, the  workload, random, edges,
+   two passes from an empty cache, both parts of each random case, the three   resident
+   edge cases and the first resident pass.
    Misses equal the luma and the chroma bursts of each part read, and never    workload, random, mbist,
    exceed the probes.                                                          edges, resident
    The same commands probe the same tiles. Four passes on hits give four       workload, resident
