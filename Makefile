@@ -564,7 +564,7 @@ views:     $(VIEW_FILES)
 # Checks
 # ------------------------------------------------------------------------------
 
-.PHONY: check-floorplan model bench bench-other early four-state unit-tests unit-mutants ci ci-benches clean
+.PHONY: check-floorplan model bench bench-other early four-state four-state-netlist unit-tests unit-mutants ci ci-benches clean
 
 check-floorplan: $(PLACED_DB)
 	openroad -python -exit scripts/check_floorplan.py $(PLACED_DB)
@@ -587,6 +587,13 @@ early: $(PLACED_DB)
 
 four-state: $(ECO_DESIGN)
 	$(ECO_SRC)/tb/four_state/run.sh $(BUILD_DIR)/four_state $(ECO_SRC)
+
+# The same scenarios on a gate-level netlist, by default the ECO's final one,
+# which is built first. Another netlist is given as FOUR_STATE_NETLIST=path.
+FOUR_STATE_NETLIST ?= $(ECO_FINAL_DIR)/bvsp.v
+
+four-state-netlist: $(ECO_DESIGN) $(if $(filter $(ECO_FINAL_DIR)/bvsp.v,$(FOUR_STATE_NETLIST)),$(ECO_FINAL_DB))
+	$(ECO_SRC)/tb/four_state/run.sh --netlist $(FOUR_STATE_NETLIST) $(BUILD_DIR)/four_state_netlist $(ECO_SRC)
 
 unit-tests: $(ECO_DESIGN)
 	$(ECO_SRC)/tb/units/run.sh $(BUILD_DIR)/units
