@@ -60,9 +60,10 @@ marks a check that does not exist yet.
      - The synchronized reset is ORed into the enable of every gate whose
        flops have a reset.
      - four-state run with the gate latches closed at start (passes; the
-       depth cache's 64 tag-gate enables stay unknown after reset, since
-       the write line has no reset), netlist query of the gate enables
-       (planned)
+       depth cache's 64 tag-gate enables stay unknown after reset in the
+       RTL, since the write line has no reset), the same run on the final
+       netlist of release 1.0 (passes, no enable unknown, unit test map,
+       section 4.2)
    * - DR6
      - After a memory test, commands hit on stale tags and output the test
        pattern.

@@ -266,6 +266,9 @@ software loads the disparity table again before the first command.
 4 Verification
 ==============
 
+4.1 Scan shift
+--------------
+
 ``scripts/scan_shift/run.sh NETLIST CHAINS_FILE OUT_DIR`` traces every chain
 in a netlist against the chain map and simulates a flush in Verilator, with the
 cell functions taken from the kit's Liberty and every flop starting from a
@@ -286,6 +289,58 @@ Sign-off's gate-level runs of r007 ran the memory test and the two injected
 macro faults on the synthesized and the final netlists, each from four
 starting states, and all passed.
 
+4.2 Four-state reset run
+------------------------
+
+``make four-state`` simulates the unit in Icarus with every flop unknown at the
+start, every clock gate latch closed, and ``scan_enable`` and ``test_mode``
+held at 0. In one scenario ``rst_n`` falls with the clock running, in the other
+while the clock is stopped low, after which the clock starts. Both hold the
+reset for six edges and release it between edges. The seven outputs that reset
+clears must be 0 in reset, the control outputs must be known and idle for 300
+cycles after the release, and a STATUS read must return 0. The two scenarios
+make 20 checks. Yosys first elaborates the RTL into plain Verilog, because
+Icarus cannot read the texture cache as written.
+
+The bench's clock gate model counts each low clock phase after the release in
+which a gate's enable is unknown, and the run reports the count without failing
+on it. On the RTL the count is 19,136 in each scenario, which is the 64 tag
+gates of the depth cache in each of the 299 low phases of the idle cycles,
+first ``u_depth_cache.g_tag[9].u_gate``. The enable of tag gate e is bit e of
+``{63'd0, tag_write} << tag_write_line``. The write line has no reset, and a
+shift by an unknown amount is unknown in every bit, although ``tag_write`` is 0
+after reset.
+
+``make four-state-netlist`` runs the same scenarios on a gate-level netlist,
+where that shift is a decoder of gates. The netlist is the ECO's final one
+(``build/eco/final/bvsp.v``) unless ``FOUR_STATE_NETLIST`` names another. The
+physical cells are dropped, the kit's RVT models stand for the LVT and SLVT
+cells too, and every clock gate type takes the bench's clock gate model. Each
+flop output changes 10 ps after its clock edge, so a flop never sees its data
+change before its own edge comes through the zero-delay clock tree. In this
+mode an unknown enable after the release fails the run.
+
+The netlist run was made on the final netlist of release 1.0 (run r017, 75,970
+cells and macros after the physical cells are dropped, 952 clock gates), with
+the scripts of commit d5887f1. Table 8 compares it with the RTL run of the same
+commit. No gate enable is unknown in the netlist, so the unknown enables of the
+RTL run come from the simulation of the shift and not from the circuit. A copy
+of that netlist with the enable of ``u_depth_cache.g_tag[9].u_gate.u_cell`` left
+undriven fails with 299 unknown enables in each scenario, and a copy with the
+buffer of ``reg_ack`` left undriven fails 14 checks.
+
+.. table:: Table 8  Four-state reset run on the RTL and on the final netlist
+
+   ======================================================  ========  =============
+   result                                                  RTL       final netlist
+   ======================================================  ========  =============
+   checks passed                                           20 of 20  20 of 20
+   unknown gate enables after release, ``closed_latches``  19,136    0
+   unknown gate enables after release, ``stopped_clock``   19,136    0
+   control outputs unknown after release                   none      none
+   time of the whole run                                   5 s       30 s
+   ======================================================  ========  =============
+
 5 Testbench at both lane counts
 ===============================
 
@@ -302,7 +357,7 @@ no parameter of the unit is overridden. A netlist carries no define, and the
 testbench then accepts the timing of either size, whichever the workload
 shows.
 
-Two rules of the interface specification depend on the lane count, and table 8
+Two rules of the interface specification depend on the lane count, and table 9
 gives both. The workload run times three passes of its case on hits and
 compares the cycles with the rule of section 3 of the interface specification.
 Every beat of an expected-beat file carries the split of its region (flag 4)
@@ -315,7 +370,7 @@ whose fills wait behind the read slots of a full request queue, and it
 requires ``m_axi_rready`` to stay low there for at least two thirds of the
 limit, so that the case keeps testing it.
 
-.. table:: Table 8  Rules that depend on the lane count
+.. table:: Table 9  Rules that depend on the lane count
 
    ===========================================  ==============  ==============
    rule                                         16 lanes        8 lanes
@@ -334,9 +389,9 @@ bi-predicted, so a pass takes 704 cycles at 16 lanes and 1,408 at 8 lanes.
 --------------
 
 CI runs the full testbench at both lane counts, with mutants and coverage at
-the RTL default only, and the unit testbenches. Table 9 gives the parts.
+the RTL default only, and the unit testbenches. Table 10 gives the parts.
 
-.. table:: Table 9  Testbench runs in CI
+.. table:: Table 10  Testbench runs in CI
 
    ==============  =====================  ==============================================================
    lane count      target                 checks
@@ -345,7 +400,7 @@ the RTL default only, and the unit testbenches. Table 9 gives the parts.
                                           11 runs of ``design.json``, coverage and the mutant draw
    the other one   ``make bench-other``   the same 11 runs, without mutants or coverage
    both            ``make unit-tests``    the unit testbenches of section 6 at 8 and 16 lanes
-   both            ``make unit-mutants``  the hand-applied mutants of table 12, each of which must fail
+   both            ``make unit-mutants``  the hand-applied mutants of table 13, each of which must fail
    ==============  =====================  ==============================================================
 
 ``make bench-other`` runs ``tb/run_bench.py --lanes other``. The script reads
@@ -402,9 +457,9 @@ it holds a region credit. It takes a returned credit at the edge that ends the
 are split 8x4 or 4x8 at random, every field of a beat carries random data,
 ``pred_ready`` runs at 100%, 50%, 10% and 0% in turns, and resets of 4 to 8
 cycles fall in mid-traffic with random beats during the reset. The bench runs
-at ``LUMA_LANES`` of 8 and of 16. Table 10 gives the rules that it checks.
+at ``LUMA_LANES`` of 8 and of 16. Table 11 gives the rules that it checks.
 
-.. table:: Table 10  Rules checked at the output buffer
+.. table:: Table 11  Rules checked at the output buffer
 
    ==========================================================================  =============================
    rule                                                                        source
@@ -436,9 +491,9 @@ The lane bench gives random windows and fractions with the enable high in 60%
 of cycles, and windows whose taps are all 0 or 255 by the sign of their
 coefficient, so the prediction reaches both ends of its range, -6120 and
 22440. One cycle in 40 starts a reset of 1 to 8 cycles, and in three of four
-resets the enable stays high throughout. Table 11 gives the rules.
+resets the enable stays high throughout. Table 12 gives the rules.
 
-.. table:: Table 11  Rules checked at the luma lane
+.. table:: Table 12  Rules checked at the luma lane
 
    ==========================================================================  =============================
    rule                                                                        source
@@ -466,9 +521,9 @@ with two seeds. ``make unit-mutants`` first runs them on ``rtl/``, then applies
 each patch in ``tests/cases/mutants/`` to a copy of ``rtl/`` and requires the
 tests named for it to report mismatches on every seed. A failed build, a crash,
 a time-out or a patch that does not apply fails either target. Both targets are
-in ``make ci``. Table 12 gives the mutants.
+in ``make ci``. Table 13 gives the mutants.
 
-.. table:: Table 12  Hand-applied mutants
+.. table:: Table 13  Hand-applied mutants
 
    ==============================  ===========================================  ==============================
    patch                           change                                       tests that must fail
