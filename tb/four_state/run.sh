@@ -131,10 +131,24 @@ fi
 # Compile
 # ------------------------------------------------------------------------------
 
+# The bench notes the unknown enables of the idle cycles only, so a second
+# top prints the count at the end of the run, after the STATUS read.
+counter=$build_dir/enable_count.sv
+cat > "$counter" <<'EOF'
+// enable_count.sv : written by tb/four_state/run.sh
+module bvsp_four_state_enables;
+  final begin
+    $display("ENABLES %0d first in %s", bvsp_four_state_tb.unknown_enables,
+             bvsp_four_state_tb.unknown_gate);
+  end
+endmodule
+EOF
+
 start=$(date +%s)
-timeout $compile_limit iverilog -g2012 -gno-specify -s bvsp_four_state_tb \
+timeout $compile_limit iverilog -g2012 -gno-specify -s bvsp_four_state_tb -s bvsp_four_state_enables \
     -o "$build_dir/bvsp_four_state.vvp" \
     "$bench_dir/bvsp_four_state_tb.sv" \
+    "$counter" \
     $models \
     "$netlist" \
     "$source_dir/tb/fakeram_256x64.sv" > "$build_dir/iverilog.log" 2>&1
@@ -168,9 +182,19 @@ for scenario in closed_latches stopped_clock; do
 
     # The bench only notes unknown enables, which the RTL's shift by an unknown
     # amount makes, but a netlist decodes in gates and must have none.
-    enables=$(sed -nE 's/^NOTE [^ ]+ ([0-9]+) unknown clock gate enables after release.*/\1/p' "$log")
-    echo "$scenario ${enables:-0} unknown clock gate enables after release"
-    if [ -n "$gate_netlist" ] && [ -n "$enables" ]; then
+    enables=$(sed -nE 's/^ENABLES ([0-9]+) first in (.*)$/\1 \2/p' "$log")
+    if [ -z "$enables" ]; then
+        echo "FAIL $scenario: no count of unknown clock gate enables, see $log"
+        total_failed=$((total_failed + 1))
+        continue
+    fi
+    count=${enables%% *}
+    if [ "$count" -eq 0 ]; then
+        echo "$scenario 0 unknown clock gate enables after release, to the end of the run"
+    else
+        echo "$scenario $count unknown clock gate enables after release, to the end of the run, first in ${enables#* }"
+    fi
+    if [ -n "$gate_netlist" ] && [ "$count" -ne 0 ]; then
         echo "FAIL $scenario: unknown clock gate enables in the netlist"
         total_failed=$((total_failed + 1))
     fi
