@@ -303,13 +303,15 @@ make 20 checks. Yosys first elaborates the RTL into plain Verilog, because
 Icarus cannot read the texture cache as written.
 
 The bench's clock gate model counts each low clock phase after the release in
-which a gate's enable is unknown, and the run reports the count without failing
-on it. On the RTL the count is 19,136 in each scenario, which is the 64 tag
-gates of the depth cache in each of the 299 low phases of the idle cycles,
-first ``u_depth_cache.g_tag[9].u_gate``. The enable of tag gate e is bit e of
-``{63'd0, tag_write} << tag_write_line``. The write line has no reset, and a
-shift by an unknown amount is unknown in every bit, although ``tag_write`` is 0
-after reset.
+which a gate's enable is unknown. The bench notes the count of the idle cycles,
+and the script prints the count at the end of the run, after the STATUS read.
+On the RTL neither fails the run. There the count is 19,136 in the idle cycles
+of each scenario, which is the 64 tag gates of the depth cache in each of 299
+low phases, first ``u_depth_cache.g_tag[9].u_gate``, and 19,648 (64 times 307)
+to the end of the run. The enable of tag gate e is bit e of ``{63'd0,
+tag_write} << tag_write_line``. The write line has no reset, and a shift by an
+unknown amount is unknown in every bit, although ``tag_write`` is 0 after
+reset.
 
 ``make four-state-netlist`` runs the same scenarios on a gate-level netlist,
 where that shift is a decoder of gates. The netlist is the ECO's final one
@@ -320,14 +322,17 @@ flop output changes 10 ps after its clock edge, so a flop never sees its data
 change before its own edge comes through the zero-delay clock tree. In this
 mode an unknown enable after the release fails the run.
 
-The netlist run was made on the final netlist of release 1.0 (run r017, 75,970
-cells and macros after the physical cells are dropped, 952 clock gates), with
-the scripts of commit d5887f1. Table 8 compares it with the RTL run of the same
+The netlist run was made on the final netlist of release 1.0 (run r017, whose
+database matches the committed checksum, 75,970 cells and macros after the
+physical cells are dropped, 952 clock gates), with the scripts of commit
+57f744a. Table 8 compares it with the RTL run of the same
 commit. No gate enable is unknown in the netlist, so the unknown enables of the
-RTL run come from the simulation of the shift and not from the circuit. A copy
-of that netlist with the enable of ``u_depth_cache.g_tag[9].u_gate.u_cell`` left
-undriven fails with 299 unknown enables in each scenario, and a copy with the
-buffer of ``reg_ack`` left undriven fails 14 checks.
+RTL run come from the simulation of the shift and not from the circuit. Copies
+of that netlist fail as they should. With the enable of
+``u_depth_cache.g_tag[9].u_gate.u_cell`` left undriven the run counts 307
+unknown enables in each scenario, with that enable unknown only while
+``reg_req`` is 1 it counts 5, and with the buffer of ``reg_ack`` left undriven
+14 checks fail.
 
 .. table:: Table 8  Four-state reset run on the RTL and on the final netlist
 
@@ -335,11 +340,15 @@ buffer of ``reg_ack`` left undriven fails 14 checks.
    result                                                  RTL       final netlist
    ======================================================  ========  =============
    checks passed                                           20 of 20  20 of 20
-   unknown gate enables after release, ``closed_latches``  19,136    0
-   unknown gate enables after release, ``stopped_clock``   19,136    0
+   unknown gate enables after release, ``closed_latches``  19,648    0
+   unknown gate enables after release, ``stopped_clock``   19,648    0
    control outputs unknown after release                   none      none
    time of the whole run                                   5 s       30 s
    ======================================================  ========  =============
+
+Both runs are zero-delay, so they show the logic values after reset and not
+the settling of any path. The final netlist of the ECO has not been run yet,
+because it was not built with these scripts.
 
 5 Testbench at both lane counts
 ===============================
