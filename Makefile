@@ -655,7 +655,7 @@ hold-margin:
 # clock check with four, the view check with three), and every one runs even
 # after another has failed; the target fails at the end if any did. The
 # memory-test map and the hold margin follow the sign-off run.
-SIGNOFF_CHECKS := signoff-run scan-shift four-state clock-check floorplan-final check-views
+SIGNOFF_CHECKS := signoff-run scan-shift four-state four-state-netlist clock-check floorplan-final check-views
 
 signoff: $(ECO_FINAL_GDS) $(ECO_FINAL_DIR)/routed.png $(ECO_FINAL_DIR)/floorplan.png $(ECO_VIEW_FILES)
 	@status=0; \

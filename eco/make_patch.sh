@@ -24,9 +24,11 @@ write_patch() {
     local name=$1
     shift
     local status=0
+    # File dates are left out of the headers, so an unchanged copy gives the
+    # same patch.
     (cd "$work" && for path in "$@"; do
-        diff -ruN "a/$path" "b/$path" || [ $? -eq 1 ] || exit 2
-    done) > "$root/eco/$name.patch" || status=$?
+        diff -ruN -x __pycache__ "a/$path" "b/$path" || [ $? -eq 1 ] || exit 2
+    done | sed -E 's/^((---|\+\+\+) [^\t]+)\t.*$/\1/') > "$root/eco/$name.patch" || status=$?
     [ $status -eq 0 ] || { echo "diff failed for $name" >&2; exit 1; }
     if [ ! -s "$root/eco/$name.patch" ]; then
         rm "$root/eco/$name.patch"

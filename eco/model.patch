@@ -1,6 +1,6 @@
-diff -ruN a/model/bvsp_model.py b/model/bvsp_model.py
---- a/model/bvsp_model.py	2026-12-26 03:37:06.902409346 +0000
-+++ b/model/bvsp_model.py	2026-12-26 03:42:24.390657399 +0000
+diff -ruN -x __pycache__ a/model/bvsp_model.py b/model/bvsp_model.py
+--- a/model/bvsp_model.py
++++ b/model/bvsp_model.py
 @@ -3,6 +3,7 @@
  # bvsp_model.py : reference model of the BVSP unit
  # ============================================================================
@@ -175,8 +175,8 @@ diff -ruN a/model/bvsp_model.py b/model/bvsp_model.py
      return len(passes), failures
  
  
---- a/tests/cases/generate.py	2026-12-26 03:37:06.908905627 +0000
-+++ b/tests/cases/generate.py	2026-12-26 03:42:09.012012426 +0000
+--- a/tests/cases/generate.py
++++ b/tests/cases/generate.py
 @@ -78,6 +78,22 @@
                [len(beats)] + beats, 50)
  

@@ -1,6 +1,6 @@
-diff -ruN a/rtl/bvsp.sv b/rtl/bvsp.sv
---- a/rtl/bvsp.sv	2026-12-26 03:42:18.628838801 +0000
-+++ b/rtl/bvsp.sv	2026-12-26 03:42:53.236405528 +0000
+diff -ruN -x __pycache__ a/rtl/bvsp.sv b/rtl/bvsp.sv
+--- a/rtl/bvsp.sv
++++ b/rtl/bvsp.sv
 @@ -104,6 +104,9 @@
    logic              axi_error_event;
    logic              empty_command_event;
@@ -31,9 +31,9 @@ diff -ruN a/rtl/bvsp.sv b/rtl/bvsp.sv
      .idle              (texture_idle)
    );
  
-diff -ruN a/rtl/bvsp_registers.sv b/rtl/bvsp_registers.sv
---- a/rtl/bvsp_registers.sv	2026-12-26 03:42:18.629141497 +0000
-+++ b/rtl/bvsp_registers.sv	2026-12-26 03:42:53.236057466 +0000
+diff -ruN -x __pycache__ a/rtl/bvsp_registers.sv b/rtl/bvsp_registers.sv
+--- a/rtl/bvsp_registers.sv
++++ b/rtl/bvsp_registers.sv
 @@ -35,6 +35,10 @@
    input  logic              empty_command_event,
    input  logic              table_unloaded_event,
@@ -83,9 +83,9 @@ diff -ruN a/rtl/bvsp_registers.sv b/rtl/bvsp_registers.sv
        default: begin
          if (base_access) begin
            case (base_plane)
-diff -ruN a/rtl/bvsp_texture_cache.sv b/rtl/bvsp_texture_cache.sv
---- a/rtl/bvsp_texture_cache.sv	2026-12-26 03:42:18.629141497 +0000
-+++ b/rtl/bvsp_texture_cache.sv	2026-12-26 03:42:53.236257391 +0000
+diff -ruN -x __pycache__ a/rtl/bvsp_texture_cache.sv b/rtl/bvsp_texture_cache.sv
+--- a/rtl/bvsp_texture_cache.sv
++++ b/rtl/bvsp_texture_cache.sv
 @@ -87,6 +87,10 @@
    output logic                rd_command_last,
    input  logic                out_credit,
@@ -127,9 +127,9 @@ diff -ruN a/rtl/bvsp_texture_cache.sv b/rtl/bvsp_texture_cache.sv
      end
    end
  
-diff -ruN a/rtl/bvsp_texture_statistics.sv b/rtl/bvsp_texture_statistics.sv
---- a/rtl/bvsp_texture_statistics.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/bvsp_texture_statistics.sv	2026-12-26 03:42:53.139491574 +0000
+diff -ruN -x __pycache__ a/rtl/bvsp_texture_statistics.sv b/rtl/bvsp_texture_statistics.sv
+--- a/rtl/bvsp_texture_statistics.sv
++++ b/rtl/bvsp_texture_statistics.sv
 @@ -0,0 +1,37 @@
 +// ============================================================================
 +// bvsp_texture_statistics.sv : texture cache probe and miss counters
@@ -168,8 +168,8 @@ diff -ruN a/rtl/bvsp_texture_statistics.sv b/rtl/bvsp_texture_statistics.sv
 +  end
 +
 +endmodule
---- a/design.json	2026-12-26 03:42:18.621863724 +0000
-+++ b/design.json	2026-12-26 03:42:53.235881657 +0000
+--- a/design.json
++++ b/design.json
 @@ -14,6 +14,7 @@
      "rtl/bvsp_depth_split.sv",
      "rtl/bvsp_disparity_table.sv",
