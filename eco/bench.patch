@@ -1,6 +1,6 @@
-diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
---- a/tb/bvsp_tb.sv	2026-12-26 03:37:07.566909908 +0000
-+++ b/tb/bvsp_tb.sv	2026-12-26 03:54:16.772194673 +0000
+diff -ruN -x __pycache__ a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
+--- a/tb/bvsp_tb.sv
++++ b/tb/bvsp_tb.sv
 @@ -19,9 +19,12 @@
    localparam logic [11:0] LUMA_BASE        = 12'h020;
    localparam logic [11:0] CHROMA_BASE      = 12'h024;
@@ -565,9 +565,9 @@ diff -ruN a/tb/bvsp_tb.sv b/tb/bvsp_tb.sv
      expect_register(STATUS, STATUS_ALL, STATUS_TABLE_LOADED, "status after the sweep");
    endtask
  
-diff -ruN a/tb/units/bvsp_texture_statistics_tb.sv b/tb/units/bvsp_texture_statistics_tb.sv
---- a/tb/units/bvsp_texture_statistics_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/units/bvsp_texture_statistics_tb.sv	2026-12-26 03:54:02.372686569 +0000
+diff -ruN -x __pycache__ a/tb/units/bvsp_texture_statistics_tb.sv b/tb/units/bvsp_texture_statistics_tb.sv
+--- a/tb/units/bvsp_texture_statistics_tb.sv
++++ b/tb/units/bvsp_texture_statistics_tb.sv
 @@ -0,0 +1,323 @@
 +// ============================================================================
 +// bvsp_texture_statistics_tb.sv : unit testbench of the texture-cache counts
@@ -892,9 +892,9 @@ diff -ruN a/tb/units/bvsp_texture_statistics_tb.sv b/tb/units/bvsp_texture_stati
 +  end
 +
 +endmodule
-diff -ruN a/tb/units/run.sh b/tb/units/run.sh
---- a/tb/units/run.sh	2026-12-26 03:37:07.567659150 +0000
-+++ b/tb/units/run.sh	2026-12-26 03:54:02.372759796 +0000
+diff -ruN -x __pycache__ a/tb/units/run.sh b/tb/units/run.sh
+--- a/tb/units/run.sh
++++ b/tb/units/run.sh
 @@ -4,7 +4,8 @@
  # ==============================================================================
  # Usage: tb/units/run.sh BUILD_DIR [RTL_DIR [TEST ...]]
