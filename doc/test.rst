@@ -541,7 +541,7 @@ the counts, which no run reaches and the unit testbench of section 6.4 covers.
 Its mutant draw caught 29 of 30 mutants over all modules and 19 of 20 in
 control logic. One mutant fell in the counts (bit 26 of the misses inverted),
 and the workload run caught it. The two survivors are those of table 16, which
-the unit testbenches catch. The 11 runs took 14.7 s of simulation together.
+the unit testbenches catch. The 11 runs took 15.2 s of simulation together.
 ``make bench-other`` passed the same 11 runs at 16 lanes, with the same probes
 in every part and misses within their bounds (140 in random1_a).
 
