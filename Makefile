@@ -399,7 +399,8 @@ $(ECO_ROUTE_DIR)/patched.odb: $(ECO_ROUTE_DIR)/patch.md5
 	$(call run,patch,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_PATCH_DIR=$(ECO_PATCH_DIR) ECO_START=$(FINAL_DB) \
 	    ECO_START_CHAINS=$(CTS_DIR)/scan_chains.txt ECO_START_SYNTH_LOG=$(SYNTH_DIR)/synth.log \
 	    ECO_SYNTH_LOG=$(ECO_SYNTH_DIR)/synth.log ECO_NEW_REGISTERS="$(ECO_NEW_REGISTERS)" \
-	    ECO_OUT=$@ ECO_CHAINS=$(ECO_CHAINS) ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) openroad -python -exit eco/patch.py)
+	    ECO_OUT=$@ ECO_CHAINS=$(ECO_CHAINS) ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_LOG=$(ECO_ROUTE_DIR)/patch.log \
+	    openroad -python -exit eco/patch.py)
 
 $(ECO_ROUTE_DIR)/patched.spef: $(ECO_ROUTE_DIR)/patched.odb
 	$(call run,patch_extract,env CORNERS=slow EXTRACT_DB=$< EXTRACT_SPEF=$@ \

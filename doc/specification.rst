@@ -1331,24 +1331,30 @@ database.
    resynthesis     ``flow/synth.tcl`` on the patched copy gives the netlist against which
                    equivalence is proved. The new registers are those of this netlist that
                    the start lacks, and their committed list names them in every later step
-   new registers   fan-in cones copied from the resynthesis, cut at registers, ports and the
-                   synchronized reset net, which the new flops take from the nearest buffer
-                   of the existing reset tree
+   new registers   fan-in cones copied from the resynthesis, cut at registers and ports. A
+                   cut register must have the same name in the start, the state machines must
+                   be coded alike in both syntheses, and a cone that reaches an unnamed
+                   register fails the step. The reset multiplexer of ``bvsp_reset`` is copied
+                   with the cones, so ``rst_n`` reaches the new flops in ``shift`` on its own
+                   path, which the hold step times and buffers
    read data       the D input of each ``reg_rdata`` bit becomes its old D ORed with the
                    selected count bit, loaded in the DECODE state, which is decoded from its
-                   one-hot state bit alone, with one fast OR2 at each flop and the selects
-                   from buffered address taps. The step fails under 10 ps of setup slack at
-                   SS on any of the 32 D pins
+                   one-hot state bit alone (``eco/read_data_patch.sv``, synthesized by Yosys
+                   with the flow's libraries and ABC script)
    placement       fill removed, new cells placed in free sites beside their drivers and
                    loads with every start cell locked, and no start cell or macro moved. The
                    new flops are ``SDFHx1`` scan flops
-   clock           each new flop joins a near ungated clock leaf that drives no macro or
-                   collar flop and no endpoint under 20 ps of slack, a few flops a leaf,
-                   within 345 ps of insertion at SS, 80 ps of skew and the slew limits
+   clock           each new flop joins the nearest ungated clock leaf that clocks no macro
+                   and no collar flop, two new flops a leaf at most, and the clock check
+                   holds insertion, skew and clock-gate slew to their limits
    scan            8 or 9 new flops a chain, the shortest chains first, each spliced between
-                   two adjacent chain flops on the flop side of any scan input buffer, and
-                   the chain map written again
-   routing         incremental global routing around the edits, then detailed routing
+                   two adjacent chain flops near it, preferably on its own clock leaf. The new
+                   flop takes the net that fed the second flop's scan input, buffer
+                   included, and feeds that input itself. The chain map is written again
+   routing         ``global_route -start_incremental``, the edits, the wires of every start
+                   net whose pins changed destroyed, ``global_route -end_incremental`` and
+                   ``detailed_route``. Where DRT-1231 stops the router, the wires of the nets
+                   it names are destroyed too and the route is run again
    hold            new and changed endpoints at least 8 ps at FF in ``func`` and ``shift``,
                    and every start endpoint at least 6 ps and no less than in run r017
    views           fill, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode,

@@ -403,10 +403,15 @@ for inst in new_insts:
     inst.setLocation(x, y)
     inst.setPlacementStatus("PLACED")
 
-# Start cells stay where they are.
+# Start cells stay where they are. A new cell keeps one site from its
+# neighbours, so that no start pin loses the access points it was routed with
+# (the first ECO route stopped on DRT-1231 at a flop beside a new cell).
 locked = [inst for inst in start_insts if inst.getPlacementStatus() == "PLACED"]
 for inst in locked:
     inst.setPlacementStatus("LOCKED")
+placer = design.getOpendp()
+for inst in new_insts:
+    placer.setPadding(inst, 1, 1)
 tcl("detailed_placement")
 note(f"placed {len(new_insts)} new cells beside their drivers and loads")
 
@@ -594,6 +599,10 @@ for net in held_nets:
     net.setDoNotTouch(True)
 tcl("estimate_parasitics -placement")
 tcl("repair_design")
+start_set = set(start_insts)
+for inst in block.getInsts():
+    if inst not in start_set:
+        placer.setPadding(inst, 1, 1)
 tcl("detailed_placement")
 for net in held_nets:
     net.setDoNotTouch(False)
@@ -601,7 +610,6 @@ for inst in locked:
     inst.setPlacementStatus("PLACED")
 tcl("check_placement -verbose")
 
-start_set = set(start_insts)
 added = [inst for inst in block.getInsts() if inst not in start_set]
 note(f"new cells after repair: {len(added)}")
 
@@ -627,25 +635,38 @@ for net in changed_nets:
 note(f"nets rerouted: {len(changed_nets)} start nets and {len(new_nets)} new nets before repair")
 tcl("global_route -end_incremental")
 
+# The router's message names the pin only in the log, which the stage reads
+# back.
 route_dir = os.environ["ECO_ROUTE_DIR"]
-for attempt in range(1, 4):
+log_path = os.environ["ECO_LOG"]
+tcl(f"write_db {os.path.join(route_dir, 'patched_placed.odb')}")
+for attempt in range(1, 5):
     design.evalTclString(
         f"set stage_result [catch {{detailed_route -output_drc {route_dir}/patch_drc_{attempt}.rpt "
         f"-droute_end_iter 64 -verbose 1}} stage_message]")
     if design.evalTclString("set stage_result") == "0":
         break
     message = design.evalTclString("set stage_message")
-    stalled = sorted(set(re.findall(r"DRT-1231.*?net (\S+)", message)))
-    note(f"detailed route attempt {attempt} stopped: {message[:300]}")
-    if not stalled or attempt == 3:
+    sys.stdout.flush()
+    with open(log_path) as handle:
+        stalled_pins = sorted(set(re.findall(r"DRT-1231\] Pin (\S+) does not have access point", handle.read())))
+    note(f"detailed route attempt {attempt} stopped: {message[:200]}, pins {stalled_pins}")
+    if not stalled_pins or attempt == 4:
         fail(f"detailed route did not finish: {message[:500]}")
+    stalled = set()
+    for pin_name in stalled_pins:
+        inst_name, pin = pin_name.rsplit("/", 1)
+        inst = block.findInst(inst_name)
+        iterm = inst.findITerm(pin) if inst is not None else None
+        if iterm is None or iterm.getNet() is None:
+            fail(f"DRT-1231 names {pin_name}, which is on no net")
+        stalled.add(iterm.getNet())
     tcl("global_route -start_incremental")
-    for name in stalled:
-        net = block.findNet(name)
-        if net is not None and net.getWire() is not None:
+    for net in stalled:
+        if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
     tcl("global_route -end_incremental")
-    note(f"destroyed the wires of {len(stalled)} nets named by DRT-1231: {stalled[:10]}")
+    note(f"destroyed the wires of {len(stalled)} nets named by DRT-1231: {[net.getName() for net in stalled]}")
 
 tcl(f"write_db {os.environ['ECO_OUT']}")
 with open(os.path.join(patch_dir, "patch.rpt"), "w") as handle:
