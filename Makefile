@@ -395,32 +395,43 @@ $(ECO_ROUTE_DIR)/patch.md5: $(ECO_DIR)/start.txt $(ECO_PATCH_DIR)/read_data.json
 	$(call stamp,$(FINAL_DB) $(CTS_DIR)/scan_chains.txt $(ECO_PATCH_DIR)/synth.json $(ECO_PATCH_DIR)/read_data.json \
 	    eco/patch.py $(SDC_FILE) constraints/common.tcl flow/timing.tcl $(OPENROAD_COMMON),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_CORES ECO_NEW_REGISTERS)
 
-$(ECO_ROUTE_DIR)/patched.odb: $(ECO_ROUTE_DIR)/patch.md5
-	$(call run,patch,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_PATCH_DIR=$(ECO_PATCH_DIR) ECO_START=$(FINAL_DB) \
+$(ECO_ROUTE_DIR)/patched_placed.odb: $(ECO_ROUTE_DIR)/patch.md5
+	$(call run,patch,env CORNERS=slow ECO_PATCH_DIR=$(ECO_PATCH_DIR) ECO_START=$(FINAL_DB) \
 	    ECO_START_CHAINS=$(CTS_DIR)/scan_chains.txt ECO_START_SYNTH_LOG=$(SYNTH_DIR)/synth.log \
 	    ECO_SYNTH_LOG=$(ECO_SYNTH_DIR)/synth.log ECO_NEW_REGISTERS="$(ECO_NEW_REGISTERS)" \
-	    ECO_OUT=$@ ECO_CHAINS=$(ECO_CHAINS) ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_LOG=$(ECO_ROUTE_DIR)/patch.log \
+	    ECO_OUT=$@ ECO_CHAINS=$(ECO_CHAINS) ECO_NETS=$(ECO_ROUTE_DIR)/patch_nets.txt \
 	    openroad -python -exit eco/patch.py)
+
+# Only the nets that the patch changed or created are routed; every other
+# wire is held (eco/route.py).
+$(ECO_ROUTE_DIR)/patched.odb: $(ECO_ROUTE_DIR)/patched_placed.odb eco/route.py
+	$(call run,patch_route,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_IN=$< ECO_OUT=$@ \
+	    ECO_NETS=$(ECO_ROUTE_DIR)/patch_nets.txt ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=patch \
+	    openroad -python -exit eco/route.py)
 
 $(ECO_ROUTE_DIR)/patched.spef: $(ECO_ROUTE_DIR)/patched.odb
 	$(call run,patch_extract,env CORNERS=slow EXTRACT_DB=$< EXTRACT_SPEF=$@ \
 	    EXTRACT_REPORT=$(ECO_ROUTE_DIR)/patched_timing.rpt openroad -exit flow/extract.tcl)
 
-# Hold buffers on the endpoints under ECO_HOLD_PS at FF in func or shift, by
-# the release flow's own stage, then the result timed at FF in both modes and
-# at SS.
+# Hold buffers on the endpoints under ECO_HOLD_PS at FF in func or shift: the
+# release flow's stage lists them, eco/hold.tcl places the buffers and
+# eco/route.py routes the changed nets. The result is timed at FF in both
+# modes and at SS.
 ECO_HOLD_ENV := env ROUTE_DIR=$(ECO_ROUTE_DIR) ROUTED_SPEF=$(ECO_ROUTE_DIR)/patched.spef \
     ECO_HOLD_MARGIN_PS=$(ECO_HOLD_PS) ECO_HOLD_BUFFERS=1
 
-$(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/patched.spef flow/eco_hold.tcl
+$(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/patched.spef flow/eco_hold.tcl eco/hold.tcl eco/route.py
 	$(call run,hold_collect,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast \
 	    ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_LIST=$(ECO_ROUTE_DIR)/hold_ends.txt openroad -exit flow/eco_hold.tcl)
 	$(call run,hold_collect_shift,$(ECO_HOLD_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=collect \
 	    ECO_NAME=fast_shift ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_LIST=$(ECO_ROUTE_DIR)/hold_ends_shift.txt \
 	    openroad -exit flow/eco_hold.tcl)
-	$(call run,hold_insert,$(ECO_HOLD_ENV) NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_STEP=insert ECO_NAME=slow \
-	    ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_OUT=$@ \
-	    ECO_LIST="$(ECO_ROUTE_DIR)/hold_ends.txt $(ECO_ROUTE_DIR)/hold_ends_shift.txt" openroad -exit flow/eco_hold.tcl)
+	$(call run,hold_insert,env CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_SPEF=$(ECO_ROUTE_DIR)/patched.spef \
+	    ECO_OUT=$(ECO_ROUTE_DIR)/hold_placed.odb ECO_NETS=$(ECO_ROUTE_DIR)/hold_nets.txt ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) \
+	    ECO_LIST="$(ECO_ROUTE_DIR)/hold_ends.txt $(ECO_ROUTE_DIR)/hold_ends_shift.txt" openroad -exit eco/hold.tcl)
+	$(call run,hold_route,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/hold_placed.odb ECO_OUT=$@ \
+	    ECO_NETS=$(ECO_ROUTE_DIR)/hold_nets.txt ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=hold \
+	    openroad -python -exit eco/route.py)
 	$(call run,hold_report_fast,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=report ECO_NAME=fast_final ECO_IN=$@ \
 	    openroad -exit flow/eco_hold.tcl)
 	$(call run,hold_report_fast_shift,$(ECO_HOLD_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=report \

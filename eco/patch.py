@@ -83,10 +83,8 @@ note(f"u_registers.state: DECODE is one-hot bit {decode_bit}")
 db, block = open_design(database=os.environ["ECO_START"])
 tcl(f"source {os.path.dirname(os.path.abspath(__file__))}/../flow/timing.tcl")
 
-# Fill is taken out and put back by the finishing stage. The global router
-# keeps the routes of every net that the ECO does not touch.
+# Fill is taken out and put back by the finishing stage.
 tcl("remove_fillers")
-tcl("global_route -start_incremental")
 start_insts = list(block.getInsts())
 start_places = {inst.getId(): (inst.getLocation(), inst.getOrient(), inst.getMaster().getName())
                 for inst in start_insts}
@@ -404,8 +402,7 @@ for inst in new_insts:
     inst.setPlacementStatus("PLACED")
 
 # Start cells stay where they are. A new cell keeps one site from its
-# neighbours, so that no start pin loses the access points it was routed with
-# (the first ECO route stopped on DRT-1231 at a flop beside a new cell).
+# neighbours, so that no start pin loses the access points it was routed with.
 locked = [inst for inst in start_insts if inst.getPlacementStatus() == "PLACED"]
 for inst in locked:
     inst.setPlacementStatus("LOCKED")
@@ -621,52 +618,30 @@ if moved:
 note("start cells moved or resized: 0")
 
 # ------------------------------------------------------------------------------
-# Routing
+# Nets to route
 # ------------------------------------------------------------------------------
 
-# The wires of every start net whose pins changed are rebuilt from new guides,
-# and the router keeps the rest. DRT-1231 (a pin without access point) can stop
-# it on nets that were not touched; their wires are then destroyed too and the
-# route is run again.
-for net in changed_nets:
+# The wires of every start net whose pins changed are destroyed, and those
+# nets, the new ones and those of the resizer's buffers are routed by
+# eco/route.py with every other wire held.
+start_nets = set(net.getId() for net in held_nets)
+route_nets = {net.getId(): net for net in changed_nets}
+for inst in added:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and not net.isSpecial():
+            route_nets[net.getId()] = net
+for net in route_nets.values():
     wire = net.getWire()
     if wire is not None:
         odb.dbWire_destroy(wire)
-note(f"nets rerouted: {len(changed_nets)} start nets and {len(new_nets)} new nets before repair")
-tcl("global_route -end_incremental")
-
-# The router's message names the pin only in the log, which the stage reads
-# back.
-route_dir = os.environ["ECO_ROUTE_DIR"]
-log_path = os.environ["ECO_LOG"]
-tcl(f"write_db {os.path.join(route_dir, 'patched_placed.odb')}")
-for attempt in range(1, 5):
-    design.evalTclString(
-        f"set stage_result [catch {{detailed_route -output_drc {route_dir}/patch_drc_{attempt}.rpt "
-        f"-droute_end_iter 64 -verbose 1}} stage_message]")
-    if design.evalTclString("set stage_result") == "0":
-        break
-    message = design.evalTclString("set stage_message")
-    sys.stdout.flush()
-    with open(log_path) as handle:
-        stalled_pins = sorted(set(re.findall(r"DRT-1231\] Pin (\S+) does not have access point", handle.read())))
-    note(f"detailed route attempt {attempt} stopped: {message[:200]}, pins {stalled_pins}")
-    if not stalled_pins or attempt == 4:
-        fail(f"detailed route did not finish: {message[:500]}")
-    stalled = set()
-    for pin_name in stalled_pins:
-        inst_name, pin = pin_name.rsplit("/", 1)
-        inst = block.findInst(inst_name)
-        iterm = inst.findITerm(pin) if inst is not None else None
-        if iterm is None or iterm.getNet() is None:
-            fail(f"DRT-1231 names {pin_name}, which is on no net")
-        stalled.add(iterm.getNet())
-    tcl("global_route -start_incremental")
-    for net in stalled:
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-    tcl("global_route -end_incremental")
-    note(f"destroyed the wires of {len(stalled)} nets named by DRT-1231: {[net.getName() for net in stalled]}")
+changed_start = sum(1 for net_id in route_nets if net_id in start_nets)
+note(f"nets to route: {changed_start} start nets whose pins changed and "
+     f"{len(route_nets) - changed_start} new nets")
+with open(os.environ["ECO_NETS"], "w") as handle:
+    handle.write("# nets that the ECO changed or created, written by eco/patch.py\n")
+    for net in sorted(route_nets.values(), key=lambda net: net.getName()):
+        handle.write(net.getName() + "\n")
 
 tcl(f"write_db {os.environ['ECO_OUT']}")
 with open(os.path.join(patch_dir, "patch.rpt"), "w") as handle:
