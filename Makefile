@@ -400,13 +400,14 @@ $(ECO_ROUTE_DIR)/patched_placed.odb: $(ECO_ROUTE_DIR)/patch.md5
 	    ECO_START_CHAINS=$(CTS_DIR)/scan_chains.txt ECO_START_SYNTH_LOG=$(SYNTH_DIR)/synth.log \
 	    ECO_SYNTH_LOG=$(ECO_SYNTH_DIR)/synth.log ECO_NEW_REGISTERS="$(ECO_NEW_REGISTERS)" \
 	    ECO_OUT=$@ ECO_CHAINS=$(ECO_CHAINS) ECO_NETS=$(ECO_ROUTE_DIR)/patch_nets.txt \
-	    openroad -python -exit eco/patch.py)
+	    ECO_CELLS=$(ECO_ROUTE_DIR)/patch_cells.txt openroad -python -exit eco/patch.py)
 
 # Only the nets that the patch changed or created are routed; every other
 # wire is held (eco/route.py).
 $(ECO_ROUTE_DIR)/patched.odb: $(ECO_ROUTE_DIR)/patched_placed.odb eco/route.py
-	$(call run,patch_route,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_IN=$< ECO_OUT=$@ \
-	    ECO_NETS=$(ECO_ROUTE_DIR)/patch_nets.txt ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=patch \
+	$(call run,patch_route,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/patched_placed.def ECO_OUT=$@ \
+	    ECO_NETS=$(ECO_ROUTE_DIR)/patch_nets.txt ECO_CELLS=$(ECO_ROUTE_DIR)/patch_cells.txt \
+	    ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=patch \
 	    openroad -python -exit eco/route.py)
 
 $(ECO_ROUTE_DIR)/patched.spef: $(ECO_ROUTE_DIR)/patched.odb
@@ -427,10 +428,12 @@ $(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/patched.spef flow/eco_hold.tcl eco/ho
 	    ECO_NAME=fast_shift ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_LIST=$(ECO_ROUTE_DIR)/hold_ends_shift.txt \
 	    openroad -exit flow/eco_hold.tcl)
 	$(call run,hold_insert,env CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_SPEF=$(ECO_ROUTE_DIR)/patched.spef \
-	    ECO_OUT=$(ECO_ROUTE_DIR)/hold_placed.odb ECO_NETS=$(ECO_ROUTE_DIR)/hold_nets.txt ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) \
+	    ECO_OUT=$(ECO_ROUTE_DIR)/hold_placed.odb ECO_NETS=$(ECO_ROUTE_DIR)/hold_nets.txt \
+	    ECO_CELLS=$(ECO_ROUTE_DIR)/hold_cells.txt ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) \
 	    ECO_LIST="$(ECO_ROUTE_DIR)/hold_ends.txt $(ECO_ROUTE_DIR)/hold_ends_shift.txt" openroad -exit eco/hold.tcl)
-	$(call run,hold_route,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/hold_placed.odb ECO_OUT=$@ \
-	    ECO_NETS=$(ECO_ROUTE_DIR)/hold_nets.txt ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=hold \
+	$(call run,hold_route,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/hold_placed.def ECO_OUT=$@ \
+	    ECO_NETS=$(ECO_ROUTE_DIR)/hold_nets.txt ECO_CELLS=$(ECO_ROUTE_DIR)/hold_cells.txt \
+	    ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=hold \
 	    openroad -python -exit eco/route.py)
 	$(call run,hold_report_fast,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=report ECO_NAME=fast_final ECO_IN=$@ \
 	    openroad -exit flow/eco_hold.tcl)

@@ -266,3 +266,117 @@ through the specification at both lane counts. Table 3 gives its findings.
        the macros' Liberty area (17 x 687.97 um2 = 11,696 um2), while the
        outline uses their footprint of 16.72 um x 42 um (17 x 702.2 um2).
      - synthesis reports at 8 and 16 lanes (section 13)
+
+4 Review of the texture-cache statistics
+========================================
+
+The statistics change of release 1.1 (specification, section 14) and its ECO
+plan were reviewed before their RTL by a reviewer who had no part in them and
+read the requirements, the plan, the change and the release 1.0 RTL and
+constraints. The review worked the counting, the clear against the write order
+and the register read, reset and scan, clock gating, hold and setup on the new
+paths, the equivalence of the read-data patch and the ECO steps. Table 4 gives
+its findings. Where a fix rests on the ECO's own run, that run has not yet
+finished (run r018).
+
+.. list-table:: Table 4  Findings of the review of the texture-cache statistics
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - ``reg_rdata[13]`` D has +39 ps of setup at SS in release 1.0, and 14
+       bits have under 65 ps, all from ``u_registers.access_address[4]``. An
+       OR level at D and a decoder on that net can take 20 to 35 ps.
+     - medium
+     - The patch decodes the DECODE state from its one-hot bit alone and
+       ORs the count bit in at D. The slack at the 32 D pins is read after
+       routing.
+     - ECO timing at SS (run r018, not yet reached)
+   * - R4-2
+     - TEXTURE_MISSES does not follow from the command stream: the victim of
+       a miss depends on the lines that queued requests pin, which follow
+       the fill latency and back-pressure, and error beats drop lines.
+     - medium
+     - PROBES is exact. MISSES equals the luma and the chroma fills, and the
+       model gives bounds (exact where no set takes more than four lines).
+     - ``workload``, ``random``, ``edges`` and ``resident`` runs (misses equal
+       to the fills at the AXI port in every part, within the model's
+       bounds)
+   * - R4-3
+     - The flow names each flop after the top-level wire it drives, so the
+       new flops are ``texture_probes[*]_reg``, ``texture_misses[*]_reg`` and
+       ``clear_statistics_reg``; lists written with the RTL's hierarchy
+       names would match nothing.
+     - low
+     - The ECO takes the new registers from the resynthesis (those the start
+       lacks) and checks them against ``ECO_NEW_REGISTERS``; the frozen
+       check excepts those names.
+     - ``eco/patch.py`` (65 new registers found, run r018)
+   * - R4-4
+     - Rows of a list are clamped into the picture, so a row outside it
+       occurs only for a PICTURE_SIZE outside its limits; the rule for such
+       rows cannot be tested.
+     - low
+     - The counts are unspecified for a PICTURE_SIZE outside its limits.
+     - interface specification, section 9.10, rule 10
+   * - R4-5
+     - Saturation needs 2^32 probes, out of reach of the 40-second bench, and
+       a force on the counters would break the netlist runs.
+     - medium
+     - A unit testbench of ``bvsp_texture_statistics`` loads the counters
+       near the top and checks +1 and +2 there, the hold at 0xFFFFFFFF,
+       clear with events and reset.
+     - ``tb/units`` statistics test (test map, section 6.4)
+   * - R4-6
+     - The two start endpoints under 8 ps at FF are macro inputs (+6.9 and
+       +7.8 ps), which may not take a buffer between the test multiplexer
+       and the pin (DR13).
+     - low
+     - 8 ps is the aim for new and changed endpoints; start endpoints keep
+       at least 6 ps and no less than in run r017.
+     - ECO hold stage (run r018, not yet reached)
+   * - R4-7
+     - The nearest ungated leaf can carry a macro clock pin or collar flops,
+       whose paths have the block's smallest margins.
+     - low
+     - New flops join only leaves that clock no macro and no collar flop,
+       two new flops a leaf at most.
+     - ``eco/patch.py`` (65 flops on 33 leaves, run r018); clock check after
+       the ECO (not yet reached)
+   * - R4-8
+     - Splicing by location alone would put most new flops into the one or
+       two chains that cross the tag area.
+     - low
+     - Each chain takes 8 or 9 new flops, the shortest chains first, then
+       the nearest link.
+     - ``eco/patch.py`` (chains of 1,842 and 1,843 flops, run r018); scan
+       shift check after the ECO (not yet reached)
+   * - R4-9
+     - Copying the cones up to registers and ports copies the reset
+       multiplexer, which adds ``rst_n`` paths to the new flops in
+       ``shift``.
+     - low
+     - Kept: the copied logic equals the resynthesis, and the new paths are
+       timed and buffered by the ECO's hold stage.
+     - ECO hold stage (run r018, not yet reached)
+   * - R4-10
+     - The reason first given for no clock gate (insertion) was wrong: a
+       gate above a leaf need not add delay.
+     - low
+     - The counters are ungated because the clock tree is frozen and the
+       power saved would be small (about 0.05 mW, estimate).
+     - specification, section 14.2
+   * - R4-11
+     - A patch that compared all five state bits with DECODE's code would
+       differ from the resynthesis at codes that cannot occur, and fail a
+       register-by-register equivalence check.
+     - low
+     - The patch takes the DECODE bit alone, whose index the stage reads
+       from both syntheses' FSM logs and checks equal.
+     - ``eco/patch.py`` (bit 3 in both); equivalence after the ECO (not yet
+       reached)

@@ -101,6 +101,17 @@ Software loads the disparity table and the picture registers before the first
 command and writes CONTROL.INVALIDATE before the first command of each new
 picture.
 
+Release 1.1 adds the texture-cache statistics, TEXTURE_PROBES at 0x060 and
+TEXTURE_MISSES at 0x064, and CONTROL bit 2, CLEAR_STATISTICS (interface
+specification, section 6 and 9.10). For the counts of one picture, software
+writes CONTROL with INVALIDATE and CLEAR_STATISTICS together before the
+picture's first command, and reads both registers once the unit is idle
+(STATUS.BUSY at 0 and no command pending) after its last. Each miss is one
+luma and one chroma fill, 192 bytes of texture reads, which the memory fabric
+can size its bandwidth from. Nothing else at the ports changed, so a release
+1.0 driver runs unchanged. The two addresses read 0 in release 1.0 and read
+the counts in release 1.1.
+
 6 Memory test
 =============
 

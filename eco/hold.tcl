@@ -102,6 +102,13 @@ check_placement -verbose
 # Nets to route
 # ------------------------------------------------------------------------------
 
+set channel [open $::env(ECO_CELLS) w]
+puts $channel "# hold buffers, written by eco/hold.tcl"
+for {set index 0} {$index < $inserted} {incr index} {
+    puts $channel eco_hold_$index
+}
+close $channel
+
 set channel [open $::env(ECO_NETS) w]
 puts $channel "# nets that the hold buffers changed or created, written by eco/hold.tcl"
 foreach db_net [lsort -unique $changed_nets] {
@@ -113,3 +120,4 @@ foreach db_net [lsort -unique $changed_nets] {
 }
 close $channel
 write_db $::env(ECO_OUT)
+write_def [file rootname $::env(ECO_OUT)].def

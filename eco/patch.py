@@ -643,6 +643,12 @@ with open(os.environ["ECO_NETS"], "w") as handle:
     for net in sorted(route_nets.values(), key=lambda net: net.getName()):
         handle.write(net.getName() + "\n")
 
+with open(os.environ["ECO_CELLS"], "w") as handle:
+    handle.write("# cells that the ECO added, written by eco/patch.py\n")
+    for inst in sorted(added, key=lambda inst: inst.getName()):
+        handle.write(inst.getName() + "\n")
+
 tcl(f"write_db {os.environ['ECO_OUT']}")
+tcl(f"write_def {os.path.splitext(os.environ['ECO_OUT'])[0]}.def")
 with open(os.path.join(patch_dir, "patch.rpt"), "w") as handle:
     handle.write("\n".join(report_lines) + "\n")

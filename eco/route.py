@@ -3,12 +3,13 @@
 # ==============================================================================
 
 import os
+import re
 import sys
 
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from stage import design, open_design, tcl  # noqa: E402
+from stage import FLOW_DIR, design, tcl  # noqa: E402
 
 route_dir = os.environ["ECO_ROUTE_DIR"]
 route_name = os.environ["ECO_ROUTE_NAME"]
@@ -24,8 +25,13 @@ def note(message):
     report_lines.append(message)
 
 
-db, block = open_design(database=os.environ["ECO_IN"])
-tcl(f"source {os.path.dirname(os.path.abspath(__file__))}/../flow/timing.tcl")
+# The database is read from its DEF: a session read from the .odb crashed
+# when the router wrote its pin access back (dbITerm::setAccessPoint).
+tcl(f"source {FLOW_DIR}/setup.tcl")
+tcl(f"read_def {os.environ['ECO_IN']}")
+db = design.getDb()
+block = db.getChip().getBlock()
+tcl(f"source {FLOW_DIR}/timing.tcl")
 
 # Nets to route: those that the patch stage changed or created
 with open(os.environ["ECO_NETS"]) as handle:
@@ -88,7 +94,27 @@ def wire_boxes(wire):
     return boxes
 
 
-held = []
+# Start nets whose wires pass within ECO_FREE_UM of a new cell are routed too, so that the router has room around the change: with every
+# other wire held it was left with 12 to 36 violations there.
+units = block.getDbUnitsPerMicron()
+cell_size = 2 * units
+margin = int(float(os.environ.get("ECO_FREE_UM", "3")) * units)
+with open(os.environ["ECO_CELLS"]) as handle:
+    new_cells = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+free_cells = set()
+for name in new_cells:
+    inst = block.findInst(name)
+    if inst is None:
+        fail(f"listed cell {name} is missing")
+    box = inst.getBBox()
+    if True:
+        for column in range((box.xMin() - margin) // cell_size, (box.xMax() + margin) // cell_size + 1):
+            for row in range((box.yMin() - margin) // cell_size, (box.yMax() + margin) // cell_size + 1):
+                free_cells.add((column, row))
+
+held = {}
+grid = {}
+freed_nets = []
 shape_count = 0
 for net in block.getNets():
     if net.isSpecial() or net.getName() in route_names:
@@ -97,24 +123,79 @@ for net in block.getNets():
     if wire is None:
         continue
     boxes = wire_boxes(wire)
+    if any((column, row) in free_cells
+           for _, x1, y1, x2, y2 in boxes
+           for column in range(x1 // cell_size, x2 // cell_size + 1)
+           for row in range(y1 // cell_size, y2 // cell_size + 1)):
+        odb.dbWire_destroy(wire)
+        net.clearGuides()
+        freed_nets.append(net.getName())
+        continue
     wire.detach()
     net.clearGuides()
     net.setSpecial()
     special = odb.dbSWire_create(net, "ROUTED")
     for layer, x1, y1, x2, y2 in boxes:
         odb.dbSBox_create(special, layer, x1, y1, x2, y2, "NONE")
-    held.append((net, wire))
+        for column in range(x1 // cell_size, x2 // cell_size + 1):
+            for row in range(y1 // cell_size, y2 // cell_size + 1):
+                grid.setdefault((column, row), set()).add(net.getId())
+    held[net.getId()] = (net, wire)
     shape_count += len(boxes)
-note(f"held {len(held)} routed nets as {shape_count} special boxes; {len(route_names)} nets to route")
+note(f"held {len(held)} routed nets as {shape_count} special boxes; {len(route_names)} listed nets and "
+     f"{len(freed_nets)} nets near them to route")
 
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
 
-tcl("global_route -allow_congestion -verbose")
-tcl(f"detailed_route -output_drc {route_dir}/{route_name}_drc.rpt -droute_end_iter 64 -verbose 1")
+# Where the router cannot finish beside held wires, the held nets that take
+# part in the violations, or lie in their boxes, are released and routed with
+# the rest in another round.
+iterations = os.environ.get("ECO_ROUTE_ITERATIONS", "20")
+released = list(freed_nets)
+tcl("global_route -allow_congestion")
+for round_number in range(1, 5):
+    report = f"{route_dir}/{route_name}_drc_{round_number}.rpt"
+    if os.path.exists(report):
+        os.remove(report)
+    if round_number > 1:
+        tcl("global_route -end_incremental")
+    tcl(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
+    if not os.path.exists(report):
+        fail(f"the router wrote no report {report}")
+    with open(report) as handle:
+        text = handle.read()
+    violations = text.count("violation type:")
+    note(f"round {round_number}: {violations} violations after {iterations} iterations")
+    if violations == 0:
+        break
+    if round_number == 4:
+        fail(f"{violations} violations left after {round_number} rounds, see {report}")
 
-unrouted = [name for name in route_names
+    freed = set()
+    for names, x1, y1, x2, y2 in re.findall(
+            r"srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
+        for name in re.findall(r"net:(\S+)", names):
+            net = block.findNet(name)
+            if net is not None and net.getId() in held:
+                freed.add(net.getId())
+        box = [int(float(value) * units) for value in (x1, y1, x2, y2)]
+        for column in range((box[0] - units) // cell_size, (box[2] + units) // cell_size + 1):
+            for row in range((box[1] - units) // cell_size, (box[3] + units) // cell_size + 1):
+                freed.update(net_id for net_id in grid.get((column, row), ()) if net_id in held)
+    if not freed:
+        fail(f"{violations} violations name no held net, see {report}")
+    tcl("global_route -start_incremental")
+    for net_id in freed:
+        net, wire = held.pop(net_id)
+        odb.dbWire_destroy(wire)
+        net.destroySWires()
+        net.clearSpecial()
+        released.append(net.getName())
+    note(f"round {round_number}: released {len(freed)} held nets near the violations")
+
+unrouted = [name for name in route_names | set(released)
             if block.findNet(name).getWire() is None and len(block.findNet(name).getITerms()) +
             len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
@@ -124,11 +205,15 @@ if unrouted:
 # Held wires back
 # ------------------------------------------------------------------------------
 
-for net, wire in held:
+for net, wire in held.values():
     net.destroySWires()
     net.clearSpecial()
     wire.attach(net)
-note(f"released {len(held)} held nets")
+note(f"released {len(held)} held nets; rerouted {len(route_names)} listed and {len(released)} neighbouring nets")
+with open(os.path.join(route_dir, f"{route_name}_rerouted.txt"), "w") as handle:
+    handle.write(f"# nets whose wires the {route_name} route rebuilt, written by eco/route.py\n")
+    for name in sorted(route_names | set(released)):
+        handle.write(name + "\n")
 
 tcl(f"write_db {os.environ['ECO_OUT']}")
 with open(os.path.join(route_dir, f"{route_name}_route.rpt"), "w") as handle:

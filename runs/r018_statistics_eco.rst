@@ -1,0 +1,89 @@
+===========================================================
+Run r018: texture-cache statistics as an ECO on release 1.0
+===========================================================
+
+1 Purpose
+=========
+
+Release 1.1 adds TEXTURE_PROBES and TEXTURE_MISSES (interface specification,
+section 9.10) as an ECO on the routed block of release 1.0, so that the
+floorplan, placement, clock tree and pins stay (specification, section 14).
+Run r018 is the first pass of the ECO stages of ``eco/`` on that block. It
+decided how the changed nets are routed.
+
+2 Start
+=======
+
+The start is release 1.0's final database. In run r018 it is a copy of run
+r017's build folder, not a rebuild; the ``start`` stage compared it with
+``eco/start.md5`` and found the final database and DEF equal to run r017's
+(md5 051c504f... and 3b04b070...). That stage fails on a changed checksum
+(seen with one digit of the committed md5 changed).
+
+3 Patch
+=======
+
+The resynthesis of the patched RTL by ``flow/synth.tcl`` gave 67,623 cells
+(62,518 without buffers) against 67,050 of release 1.0, with the one FSM of
+the block (``u_registers.state``) coded as before and DECODE on one-hot bit 3.
+Its registers are those of release 1.0 plus 65 new ones
+(``texture_probes[*]_reg``, ``texture_misses[*]_reg``,
+``clear_statistics_reg``); 11 registers without a name are renumbered, and no
+copied cone reaches one. ``eco/patch.py`` reported:
+
+::
+
+    new registers: 65
+    cones of the new registers: 376 cells
+    read data patch: 148 cells on 32 reg_rdata inputs
+    placed 589 new cells beside their drivers and loads
+    ungated clock leaves: 81
+    clock: 65 new sinks on 33 leaves, farthest 42.7 um from its leaf's sinks
+    scan: chain lengths 1842 to 1843 (0.05% apart)
+    new cells after repair: 610
+    start cells moved or resized: 0
+    nets to route: 205 start nets whose pins changed and 610 new nets
+
+4 Routing
+=========
+
+Table 1 gives the routing attempts in order. Each decided the next.
+
+.. table:: Table 1  Routing attempts, run r018
+
+   ===  ==========================================  ===============================================
+   try  method                                      result
+   ===  ==========================================  ===============================================
+   1    ``global_route -start_incremental``, the    the router's first pass went over the whole
+        edits, wires of the changed nets            die (15 minutes, 3,349 violations at 70%) and
+        destroyed, ``-end_incremental``,            stopped on DRT-1231 at
+        ``detailed_route``                          ``u_output.entry_data[2901]_reg/D``, far from
+                                                    any new cell
+   2    as 1, new cells one site from their         the same stop; with that pin's net rerouted the
+        neighbours, the named pin's net's wire      next run gave 24,457 violations after its
+        destroyed and the route run again           first pass, as many as a full route (19,337 in
+                                                    run r017), so every net was being routed again;
+                                                    stopped
+   3    every other routed net made special (its    3,444 violations after the first pass, 12 to 16
+        segments, patches and vias as boxes) for    left from the 8th pass on; the session, read
+        the route, then attached again              from the .odb, crashed in
+        (``eco/route.py``)                          ``dbITerm::setAccessPoint`` as the router wrote
+                                                    its pin access back
+   4    as 3, read from the DEF                     36 violations after 10 passes; releasing the
+                                                    958 held nets near them for a second pass
+                                                    stopped on DRT-0218 (guides not connected)
+   5    as 4, and the start nets within 3 um of a   see section 5
+        new cell routed as well (11,670 nets)
+   ===  ==========================================  ===============================================
+
+5 Result
+========
+
+Pending: the fifth routing attempt was running when this record was written.
+
+6 Not run
+=========
+
+The hold stage, fill, GDS, views and sign-off of the ECO result have not run
+yet, so no timing, clock, hold or frozen figure of release 1.1 exists. The
+release run (``make signoff`` from a clean checkout) has not run.
