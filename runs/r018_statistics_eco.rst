@@ -79,7 +79,22 @@ Table 1 gives the routing attempts in order. Each decided the next.
 5 Result
 ========
 
-Pending: the fifth routing attempt was running when this record was written.
+Sign-off's frozen check, run alone on the placed database of the patch
+(before routing, with a configuration that named it as the final database),
+passed all 7 items: ports, pins, pin order, outline, placement and clock tree
+kept, with the 65 new flops as the excepted clock-tree changes. Its figures:
+
+::
+
+    cells_added 610, cells_removed 0, cells_resized 0, cells_moved 0,
+    nets_rerouted 205
+    note: clock_tree: frozen.except allows 65 changes
+
+The fill that the stage removes is not counted as removed cells.
+
+The fifth routing attempt gave 22,887 violations after its first pass over
+the 12,485 nets it routes, and was still running when this record was
+written.
 
 6 Not run
 =========
