@@ -409,6 +409,14 @@ for inst in locked:
 placer = design.getOpendp()
 for inst in new_insts:
     placer.setPadding(inst, 1, 1)
+
+# The mean positions gather the copied cones in a few spots (165 new cells in
+# one 10 um square in run r018), where the router could not finish beside the
+# held wires. The global placer spreads the new cells to a target density
+# from there, with every start cell fixed.
+for inst in new_insts:
+    inst.setPlacementStatus("NONE")
+tcl(f"global_placement -incremental -density {os.environ.get('ECO_DENSITY', '0.7')} -pad_left 1 -pad_right 1")
 tcl("detailed_placement")
 note(f"placed {len(new_insts)} new cells beside their drivers and loads")
 

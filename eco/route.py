@@ -94,15 +94,15 @@ def wire_boxes(wire):
     return boxes
 
 
-# Start nets whose wires pass within ECO_FREE_UM of a new cell are routed too, so that the router has room around the change: with every
-# other wire held it was left with 12 to 36 violations there.
+# With ECO_FREE_UM set, start nets whose wires pass within that distance of a
+# new cell are routed too, to give the router room around the change.
 units = block.getDbUnitsPerMicron()
 cell_size = 2 * units
-margin = int(float(os.environ.get("ECO_FREE_UM", "3")) * units)
+margin = int(float(os.environ.get("ECO_FREE_UM", "0")) * units)
 with open(os.environ["ECO_CELLS"]) as handle:
     new_cells = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
 free_cells = set()
-for name in new_cells:
+for name in new_cells if margin > 0 else []:
     inst = block.findInst(name)
     if inst is None:
         fail(f"listed cell {name} is missing")

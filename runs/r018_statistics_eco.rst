@@ -72,9 +72,20 @@ Table 1 gives the routing attempts in order. Each decided the next.
    4    as 3, read from the DEF                     36 violations after 10 passes; releasing the
                                                     958 held nets near them for a second pass
                                                     stopped on DRT-0218 (guides not connected)
-   5    as 4, and the start nets within 3 um of a   see section 5
-        new cell routed as well (11,670 nets)
+   5    as 4, and the start nets within 3 um of a   22,887 violations after the first pass, 3,614
+        new cell routed as well (11,670 nets)       after the second, 49 after the seventh; stopped
+                                                    for try 6
+   6    as 4, the new cells spread by the global    see section 5
+        placer (incremental, density 0.7, start
+        cells fixed) before legalization
    ===  ==========================================  ===============================================
+
+The copied cones had gathered where their mean positions fell: 311 of the 610
+new cells stood in the 20 um x 10 um area from x = 130 um to 150 um and
+y = 60 um to 70 um, 165 of them in its eastern half, and the violations left
+after the fourth pass of try 3 lay there (x = 135.6 um to 146.4 um,
+y = 64.1 um to 66.7 um). Spread by the global placer, the 637 new cells of try 6 (27 more
+buffers for the longer nets) occupy 123 squares of 10 um, at most 14 in one.
 
 5 Result
 ========
