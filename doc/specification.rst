@@ -1341,9 +1341,11 @@ database.
                    selected count bit, loaded in the DECODE state, which is decoded from its
                    one-hot state bit alone (``eco/read_data_patch.sv``, synthesized by Yosys
                    with the flow's libraries and ABC script)
-   placement       fill removed, new cells placed in free sites beside their drivers and
-                   loads with every start cell locked, and no start cell or macro moved. The
-                   new flops are ``SDFHx1`` scan flops
+   placement       fill removed, new cells started at the mean position of the cells they
+                   connect to, spread by the global placer in incremental mode (density 0.7)
+                   and legalized one site from their neighbours, with every start cell
+                   locked, and no start cell or macro moved. The new flops are ``SDFHx1``
+                   scan flops
    clock           each new flop joins the nearest ungated clock leaf that clocks no macro
                    and no collar flop, two new flops a leaf at most, and the clock check
                    holds insertion, skew and clock-gate slew to their limits
@@ -1351,10 +1353,11 @@ database.
                    two adjacent chain flops near it, preferably on its own clock leaf. The new
                    flop takes the net that fed the second flop's scan input, buffer
                    included, and feeds that input itself. The chain map is written again
-   routing         ``global_route -start_incremental``, the edits, the wires of every start
-                   net whose pins changed destroyed, ``global_route -end_incremental`` and
-                   ``detailed_route``. Where DRT-1231 stops the router, the wires of the nets
-                   it names are destroyed too and the route is run again
+   routing         the wires of every start net whose pins changed destroyed, and every
+                   other routed net held as special wiring while the changed and new nets are
+                   routed (``eco/route.py``, a session read from the DEF), then attached
+                   again. Held nets near violations that the router leaves are released for
+                   another pass (run r018 gives the attempts)
    hold            new and changed endpoints at least 8 ps at FF in ``func`` and ``shift``,
                    and every start endpoint at least 6 ps and no less than in run r017
    views           fill, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode,
