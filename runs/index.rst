@@ -30,7 +30,7 @@ the stage reached does not produce.
    r015   2026-12-25  61013e8   sign-off    +15.4     0         +6.9    0         0       22,855
    r016   2026-12-25  0204619   sign-off    +15.4     0         +6.9    0         0       22,855
    r017   2026-12-25  1b74b70   release     +15.4     0         +6.9    0         0       22,855
-   r018   2026-12-26  74fba1c   eco route   --        --        --      --        --      --
+   r018   2026-12-26  8f96a93   eco route   --        --        --      --        --      --
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -136,8 +136,8 @@ build, whose final database equals run r017's by md5. It placed, clocked and
 stitched the 65 new flops and their 545 cells with no start cell moved, and
 decided how the changed nets are routed: the router's incremental mode routed
 the whole block again, so every other wire is held while the changed nets and
-their neighbours are routed. Its routing has not reached zero violations. Its
-record is r018_statistics_eco.rst.
+their neighbours are routed. Its routing has not reached zero violations (25
+left at best). Its record is r018_statistics_eco.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need

@@ -75,9 +75,12 @@ Table 1 gives the routing attempts in order. Each decided the next.
    5    as 4, and the start nets within 3 um of a   22,887 violations after the first pass, 3,614
         new cell routed as well (11,670 nets)       after the second, 49 after the seventh; stopped
                                                     for try 6
-   6    as 4, the new cells spread by the global    see section 5
-        placer (incremental, density 0.7, start
-        cells fixed) before legalization
+   6    as 4, the new cells spread by the global    3,450 violations after the first pass, 25
+        placer (incremental, density 0.7, start     after 20 passes, in 14 spots over the die;
+        cells fixed) before legalization            the 2,302 held nets near them were released,
+                                                    and the second round, after incremental
+                                                    global routing, left the same 25 (see
+                                                    section 5)
    ===  ==========================================  ===============================================
 
 The copied cones had gathered where their mean positions fell: 311 of the 610
@@ -103,9 +106,23 @@ kept, with the 65 new flops as the excepted clock-tree changes. Its figures:
 
 The fill that the stage removes is not counted as removed cells.
 
-The fifth routing attempt gave 22,887 violations after its first pass over
-the 12,485 nets it routes, and was still running when this record was
-written.
+No routing attempt reached zero violations, so the ECO's routed database
+does not exist yet. The best is try 6: 25 violations on M2 (10 shorts, 12
+end-of-line keep-outs, 3 end-of-line spacings) in 14 spots across the die.
+21 of them name a new net (``eco_net_*``), against a start net in 13 and
+against another new net in 8, and 4 name two start nets. Its second round reported exactly the first round's violations: the
+released nets got no new guides from ``global_route -end_incremental``, so
+the router had nothing new to route there, and the stage failed as it should
+("25 violations name no held net"). The next step is to release the nets
+near each spot before a fresh ``global_route`` of the round, not through the
+incremental mode, or to give the router those few nets with a rerouting
+ring (``ECO_FREE_UM``), which try 5 showed to converge slowly over 12,485
+nets.
+
+Times at 12 threads: the patch stage takes under a minute, the conversion of
+the held nets about 2 minutes, and a routing round of 20 passes about 25
+minutes, against 15 minutes for the router's first pass alone in tries 1 and
+2.
 
 6 Not run
 =========
