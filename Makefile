@@ -404,11 +404,10 @@ $(ECO_ROUTE_DIR)/patched_placed.odb: $(ECO_ROUTE_DIR)/patch.md5
 
 # Only the nets that the patch changed or created are routed; every other
 # wire is held (eco/route.py).
-$(ECO_ROUTE_DIR)/patched.odb: $(ECO_ROUTE_DIR)/patched_placed.odb eco/route.py
+$(ECO_ROUTE_DIR)/patched.odb: $(ECO_ROUTE_DIR)/patched_placed.odb eco/route.py eco/route_rounds.sh
 	$(call run,patch_route,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/patched_placed.def ECO_OUT=$@ \
 	    ECO_NETS=$(ECO_ROUTE_DIR)/patch_nets.txt ECO_CELLS=$(ECO_ROUTE_DIR)/patch_cells.txt \
-	    ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=patch \
-	    openroad -python -exit eco/route.py)
+	    ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=patch eco/route_rounds.sh 3)
 
 $(ECO_ROUTE_DIR)/patched.spef: $(ECO_ROUTE_DIR)/patched.odb
 	$(call run,patch_extract,env CORNERS=slow EXTRACT_DB=$< EXTRACT_SPEF=$@ \
@@ -433,8 +432,7 @@ $(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/patched.spef flow/eco_hold.tcl eco/ho
 	    ECO_LIST="$(ECO_ROUTE_DIR)/hold_ends.txt $(ECO_ROUTE_DIR)/hold_ends_shift.txt" openroad -exit eco/hold.tcl)
 	$(call run,hold_route,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/hold_placed.def ECO_OUT=$@ \
 	    ECO_NETS=$(ECO_ROUTE_DIR)/hold_nets.txt ECO_CELLS=$(ECO_ROUTE_DIR)/hold_cells.txt \
-	    ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=hold \
-	    openroad -python -exit eco/route.py)
+	    ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=hold eco/route_rounds.sh 3)
 	$(call run,hold_report_fast,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=report ECO_NAME=fast_final ECO_IN=$@ \
 	    openroad -exit flow/eco_hold.tcl)
 	$(call run,hold_report_fast_shift,$(ECO_HOLD_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=report \

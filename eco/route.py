@@ -107,10 +107,16 @@ for name in new_cells if margin > 0 else []:
     if inst is None:
         fail(f"listed cell {name} is missing")
     box = inst.getBBox()
-    if True:
-        for column in range((box.xMin() - margin) // cell_size, (box.xMax() + margin) // cell_size + 1):
-            for row in range((box.yMin() - margin) // cell_size, (box.yMax() + margin) // cell_size + 1):
-                free_cells.add((column, row))
+    for column in range((box.xMin() - margin) // cell_size, (box.xMax() + margin) // cell_size + 1):
+        for row in range((box.yMin() - margin) // cell_size, (box.yMax() + margin) // cell_size + 1):
+            free_cells.add((column, row))
+
+# Start nets that an earlier round of this stage released
+release_path = os.path.join(route_dir, f"{route_name}_release.txt")
+release_names = set()
+if os.path.exists(release_path):
+    with open(release_path) as handle:
+        release_names = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
 
 held = {}
 grid = {}
@@ -123,7 +129,7 @@ for net in block.getNets():
     if wire is None:
         continue
     boxes = wire_boxes(wire)
-    if any((column, row) in free_cells
+    if net.getName() in release_names or any((column, row) in free_cells
            for _, x1, y1, x2, y2 in boxes
            for column in range(x1 // cell_size, x2 // cell_size + 1)
            for row in range(y1 // cell_size, y2 // cell_size + 1)):
@@ -150,50 +156,44 @@ note(f"held {len(held)} routed nets as {shape_count} special boxes; {len(route_n
 # ------------------------------------------------------------------------------
 
 # Where the router cannot finish beside held wires, the held nets that take
-# part in the violations, or lie in their boxes, are released and routed with
-# the rest in another round.
+# part in the violations, or lie near their boxes, are listed for release, and
+# the stage runs this script again from the same placed database. A second
+# round in one session got no guides for the released nets (run r018).
 iterations = os.environ.get("ECO_ROUTE_ITERATIONS", "20")
 released = list(freed_nets)
+report = f"{route_dir}/{route_name}_drc.rpt"
+if os.path.exists(report):
+    os.remove(report)
 tcl("global_route -allow_congestion")
-for round_number in range(1, 5):
-    report = f"{route_dir}/{route_name}_drc_{round_number}.rpt"
-    if os.path.exists(report):
-        os.remove(report)
-    if round_number > 1:
-        tcl("global_route -end_incremental")
-    tcl(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
-    if not os.path.exists(report):
-        fail(f"the router wrote no report {report}")
-    with open(report) as handle:
-        text = handle.read()
-    violations = text.count("violation type:")
-    note(f"round {round_number}: {violations} violations after {iterations} iterations")
-    if violations == 0:
-        break
-    if round_number == 4:
-        fail(f"{violations} violations left after {round_number} rounds, see {report}")
-
+tcl(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
+if not os.path.exists(report):
+    fail(f"the router wrote no report {report}")
+with open(report) as handle:
+    text = handle.read()
+violations = text.count("violation type:")
+note(f"{violations} violations after {iterations} iterations, {len(release_names)} start nets released before")
+if violations:
     freed = set()
     for names, x1, y1, x2, y2 in re.findall(
             r"srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
         for name in re.findall(r"net:(\S+)", names):
             net = block.findNet(name)
             if net is not None and net.getId() in held:
-                freed.add(net.getId())
+                freed.add(net.getName())
         box = [int(float(value) * units) for value in (x1, y1, x2, y2)]
         for column in range((box[0] - units) // cell_size, (box[2] + units) // cell_size + 1):
             for row in range((box[1] - units) // cell_size, (box[3] + units) // cell_size + 1):
-                freed.update(net_id for net_id in grid.get((column, row), ()) if net_id in held)
+                freed.update(held[net_id][0].getName() for net_id in grid.get((column, row), ()) if net_id in held)
     if not freed:
         fail(f"{violations} violations name no held net, see {report}")
-    tcl("global_route -start_incremental")
-    for net_id in freed:
-        net, wire = held.pop(net_id)
-        odb.dbWire_destroy(wire)
-        net.destroySWires()
-        net.clearSpecial()
-        released.append(net.getName())
-    note(f"round {round_number}: released {len(freed)} held nets near the violations")
+    with open(release_path, "w") as handle:
+        handle.write(f"# start nets released for the next round, written by eco/route.py\n")
+        for name in sorted(release_names | freed):
+            handle.write(name + "\n")
+    note(f"{len(freed)} more held nets near the violations listed for release in {release_path}")
+    with open(os.path.join(route_dir, f"{route_name}_route.rpt"), "w") as handle:
+        handle.write("\n".join(report_lines) + "\n")
+    sys.exit(3)
 
 unrouted = [name for name in route_names | set(released)
             if block.findNet(name).getWire() is None and len(block.findNet(name).getITerms()) +
