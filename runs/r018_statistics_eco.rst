@@ -119,6 +119,13 @@ incremental mode, or to give the router those few nets with a rerouting
 ring (``ECO_FREE_UM``), which try 5 showed to converge slowly over 12,485
 nets.
 
+Try 7 ran the rounds as separate sessions from the same placed database
+(``eco/route_rounds.sh``): its first round left the same 25 violations and
+listed the 2,302 held nets near them, and its second round routed those with
+the 864 listed nets (12,676 violations after the first pass) and stood at 25
+violations after 13 passes when this record was written, so releasing
+neighbours has not yet removed them.
+
 Times at 12 threads: the patch stage takes under a minute, the conversion of
 the held nets about 2 minutes, and a routing round of 20 passes about 25
 minutes, against 15 minutes for the router's first pass alone in tries 1 and
