@@ -402,41 +402,60 @@ $(ECO_ROUTE_DIR)/patched_placed.odb: $(ECO_ROUTE_DIR)/patch.md5
 	    ECO_OUT=$@ ECO_CHAINS=$(ECO_CHAINS) ECO_NETS=$(ECO_ROUTE_DIR)/patch_nets.txt \
 	    ECO_CELLS=$(ECO_ROUTE_DIR)/patch_cells.txt openroad -python -exit eco/patch.py)
 
-# Only the nets that the patch changed or created are routed; every other
-# wire is held (eco/route.py).
-$(ECO_ROUTE_DIR)/patched.odb: $(ECO_ROUTE_DIR)/patched_placed.odb eco/route.py eco/route_rounds.sh
-	$(call run,patch_route,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/patched_placed.def ECO_OUT=$@ \
-	    ECO_NETS=$(ECO_ROUTE_DIR)/patch_nets.txt ECO_CELLS=$(ECO_ROUTE_DIR)/patch_cells.txt \
-	    ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=patch eco/route_rounds.sh 3)
+# The block is routed again from global routing with the placement of the
+# patch stage (eco/global_route.tcl): the router could not finish the changed
+# nets between the held wires of the start (run r018; its scripts eco/route.py
+# and eco/route_rounds.sh are in commit 7894c69). Endpoints of the change under GR_HOLD_MARGIN_PS of hold at FF
+# in func or shift get buffers before routing, up to that margin.
+ECO_GR_ENV := env ECO_IN=$(ECO_ROUTE_DIR)/patched_placed.def ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) \
+    ECO_NETS=$(ECO_ROUTE_DIR)/patch_nets.txt ECO_CELLS=$(ECO_ROUTE_DIR)/patch_cells.txt \
+    ECO_HOLD_TARGET_PS=$(GR_HOLD_MARGIN_PS) ECO_START_SPEF=$(ROUTE_DIR)/eco_hold_fast_final.spef
 
-$(ECO_ROUTE_DIR)/patched.spef: $(ECO_ROUTE_DIR)/patched.odb
-	$(call run,patch_extract,env CORNERS=slow EXTRACT_DB=$< EXTRACT_SPEF=$@ \
-	    EXTRACT_REPORT=$(ECO_ROUTE_DIR)/patched_timing.rpt openroad -exit flow/extract.tcl)
+# The start's parasitics come from the release flow's last extraction, made
+# with its routed database ($(ECO_DB)).
+$(ECO_ROUTE_DIR)/global.odb: $(ECO_ROUTE_DIR)/patched_placed.odb $(ECO_DB) eco/global_route.tcl eco/spef_keep.py
+	$(call run,global_collect,$(ECO_GR_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast \
+	    ECO_LIST=$(ECO_ROUTE_DIR)/global_hold.txt openroad -exit eco/global_route.tcl)
+	$(call run,global_collect_shift,$(ECO_GR_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=collect \
+	    ECO_NAME=fast_shift ECO_LIST=$(ECO_ROUTE_DIR)/global_hold_shift.txt openroad -exit eco/global_route.tcl)
+	$(call run,global_insert,$(ECO_GR_ENV) CORNERS=slow ECO_STEP=insert ECO_NAME=slow \
+	    ECO_LIST="$(ECO_ROUTE_DIR)/global_hold.txt $(ECO_ROUTE_DIR)/global_hold_shift.txt" \
+	    ECO_HOLD_CELLS=$(ECO_ROUTE_DIR)/hold_cells.txt ECO_OUT=$@ openroad -exit eco/global_route.tcl)
 
-# Hold buffers on the endpoints under ECO_HOLD_PS at FF in func or shift: the
-# release flow's stage lists them, eco/hold.tcl places the buffers and
-# eco/route.py routes the changed nets. The result is timed at FF in both
-# modes and at SS.
-ECO_HOLD_ENV := env ROUTE_DIR=$(ECO_ROUTE_DIR) ROUTED_SPEF=$(ECO_ROUTE_DIR)/patched.spef \
-    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_PS) ECO_HOLD_BUFFERS=1
+# Detailed routing and extraction as in the release flow
+$(ECO_ROUTE_DIR)/routed.odb: $(ECO_ROUTE_DIR)/global.odb flow/detail_route.tcl
+	$(call run,detail_route,env NUM_CORES=$(ROUTE_CORES) GLOBAL_ROUTE_DB=$< ROUTE_DIR=$(ECO_ROUTE_DIR) \
+	    openroad -exit flow/detail_route.tcl)
 
-$(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/patched.spef flow/eco_hold.tcl eco/hold.tcl eco/route.py
-	$(call run,hold_collect,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast \
-	    ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_LIST=$(ECO_ROUTE_DIR)/hold_ends.txt openroad -exit flow/eco_hold.tcl)
-	$(call run,hold_collect_shift,$(ECO_HOLD_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=collect \
-	    ECO_NAME=fast_shift ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_LIST=$(ECO_ROUTE_DIR)/hold_ends_shift.txt \
-	    openroad -exit flow/eco_hold.tcl)
-	$(call run,hold_insert,env CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/patched.odb ECO_SPEF=$(ECO_ROUTE_DIR)/patched.spef \
-	    ECO_OUT=$(ECO_ROUTE_DIR)/hold_placed.odb ECO_NETS=$(ECO_ROUTE_DIR)/hold_nets.txt \
-	    ECO_CELLS=$(ECO_ROUTE_DIR)/hold_cells.txt ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) \
-	    ECO_LIST="$(ECO_ROUTE_DIR)/hold_ends.txt $(ECO_ROUTE_DIR)/hold_ends_shift.txt" openroad -exit eco/hold.tcl)
-	$(call run,hold_route,env NUM_CORES=$(ROUTE_CORES) CORNERS=slow ECO_IN=$(ECO_ROUTE_DIR)/hold_placed.def ECO_OUT=$@ \
-	    ECO_NETS=$(ECO_ROUTE_DIR)/hold_nets.txt ECO_CELLS=$(ECO_ROUTE_DIR)/hold_cells.txt \
-	    ECO_ROUTE_DIR=$(ECO_ROUTE_DIR) ECO_ROUTE_NAME=hold eco/route_rounds.sh 3)
-	$(call run,hold_report_fast,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=report ECO_NAME=fast_final ECO_IN=$@ \
-	    openroad -exit flow/eco_hold.tcl)
-	$(call run,hold_report_fast_shift,$(ECO_HOLD_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=report \
-	    ECO_NAME=fast_shift_final ECO_IN=$@ openroad -exit flow/eco_hold.tcl)
+$(ECO_ROUTE_DIR)/routed.spef: $(ECO_ROUTE_DIR)/routed.odb flow/extract.tcl
+	$(call run,extract,env CORNERS=slow EXTRACT_DB=$< EXTRACT_SPEF=$@ \
+	    EXTRACT_REPORT=$(ECO_ROUTE_DIR)/routed_timing.rpt openroad -exit flow/extract.tcl)
+
+# Hold on the routed database as in the release flow: two rounds of
+# threshold-voltage swaps in place (flow/eco.tcl), which need no routing, then
+# the endpoints still under ECO_HOLD_PS at FF in either mode are listed and
+# left (ECO_HOLD_BUFFERS = 0), since a buffer there would need the router
+# again. The result is timed at FF in both modes and at SS.
+ECO_HOLD_ENV := env ROUTE_DIR=$(ECO_ROUTE_DIR) ROUTED_SPEF=$(ECO_ROUTE_DIR)/routed.spef \
+    ECO_HOLD_MARGIN_PS=$(ECO_HOLD_PS) ECO_HOLD_BUFFERS=0
+ECO_R := $(ECO_ROUTE_DIR)
+
+$(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/routed.spef flow/eco.tcl flow/eco_hold.tcl
+	$(call run,swap_collect_1,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast_1 ECO_IN=$(ECO_R)/routed.odb \
+	    ECO_LIST=$(ECO_R)/eco_hold_1.txt openroad -exit flow/eco.tcl)
+	$(call run,swap_collect_1_shift,$(ECO_HOLD_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=collect \
+	    ECO_NAME=fast_shift_1 ECO_IN=$(ECO_R)/routed.odb ECO_LIST=$(ECO_R)/eco_hold_1_shift.txt openroad -exit flow/eco.tcl)
+	$(call run,swap_apply_1,$(ECO_HOLD_ENV) CORNERS=slow ECO_STEP=apply ECO_NAME=slow_1 ECO_IN=$(ECO_R)/routed.odb \
+	    ECO_OUT=$(ECO_R)/eco_1.odb ECO_LIST="$(ECO_R)/eco_hold_1.txt $(ECO_R)/eco_hold_1_shift.txt" \
+	    openroad -exit flow/eco.tcl)
+	$(call run,swap_collect_2,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast_2 ECO_IN=$(ECO_R)/eco_1.odb \
+	    ECO_LIST=$(ECO_R)/eco_hold_2.txt openroad -exit flow/eco.tcl)
+	$(call run,swap_apply_2,$(ECO_HOLD_ENV) CORNERS=slow ECO_STEP=apply ECO_NAME=slow_2 ECO_IN=$(ECO_R)/eco_1.odb \
+	    ECO_OUT=$@ ECO_LIST=$(ECO_R)/eco_hold_2.txt openroad -exit flow/eco.tcl)
+	$(call run,hold_report_fast,$(ECO_HOLD_ENV) CORNERS=fast ECO_STEP=collect ECO_NAME=fast_final ECO_IN=$@ \
+	    ECO_LIST=$(ECO_R)/hold_ends.txt openroad -exit flow/eco_hold.tcl)
+	$(call run,hold_report_fast_shift,$(ECO_HOLD_ENV) CORNERS=fast SDC_FILE=constraints/shift.sdc ECO_STEP=collect \
+	    ECO_NAME=fast_shift_final ECO_IN=$@ ECO_LIST=$(ECO_R)/hold_ends_shift.txt openroad -exit flow/eco_hold.tcl)
 	$(call run,hold_report_slow,$(ECO_HOLD_ENV) CORNERS=slow ECO_STEP=report ECO_NAME=slow_final ECO_IN=$@ \
 	    openroad -exit flow/eco_hold.tcl)
 
@@ -507,7 +526,7 @@ $(ECO_VIEWS_DIR)/bvsp_mbist_map.txt: $(ECO_FINAL_DB) $(ECO_DESIGN) scripts/mbist
 
 .PHONY: eco-synth eco-patch eco-route eco-finish eco-views mbist-map
 eco-synth:  $(ECO_SYNTH_NETLIST)
-eco-patch:  $(ECO_ROUTE_DIR)/patched.odb
+eco-patch:  $(ECO_ROUTE_DIR)/patched_placed.odb
 eco-route:  $(ECO_ROUTE_DIR)/eco.odb
 eco-finish: $(ECO_FINAL_GDS) $(ECO_FINAL_DIR)/routed.png $(ECO_FINAL_DIR)/floorplan.png
 eco-views:  $(ECO_VIEW_FILES)

@@ -629,9 +629,10 @@ note("start cells moved or resized: 0")
 # Nets to route
 # ------------------------------------------------------------------------------
 
-# The wires of every start net whose pins changed are destroyed, and those
-# nets, the new ones and those of the resizer's buffers are routed by
-# eco/route.py with every other wire held.
+# The wires of every start net whose pins changed are destroyed. Those nets,
+# the new ones and those of the resizer's buffers are listed: the routing
+# stage (eco/global_route.tcl) times them on estimates and every other net
+# with the start's routed parasitics.
 start_nets = set(net.getId() for net in held_nets)
 route_nets = {net.getId(): net for net in changed_nets}
 for inst in added:

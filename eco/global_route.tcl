@@ -1,0 +1,282 @@
+# ==============================================================================
+# global_route.tcl : global routing of the patched block, and hold buffers
+# ==============================================================================
+#
+# The routing of the ECO starts again from global routing with the placement
+# of the patch stage: every wire is taken off and the block is routed with
+# the settings of the release flow (flow/global_route.tcl), since the router
+# could not finish the changed nets between the held wires of the start
+# (run r018). A session times one corner:
+#
+#   ECO_STEP collect  fast corner: lists the endpoints of new logic under
+#                     ECO_HOLD_TARGET_PS of hold on global-route estimates
+#   ECO_STEP insert   slow corner: buffers the listed endpoints whose setup
+#                     slack allows it, legalizes them with every other cell
+#                     locked, routes globally again and writes the database
+#
+#   ECO_IN            placed DEF of the patch stage (read from DEF, since the
+#                     start's stored pin access crashed a router session
+#                     read from the .odb, run r018)
+#   ECO_OUT           database with route guides (insert)
+#   ECO_NETS, ECO_CELLS  nets and cells of the patch stage
+#   ECO_START_SPEF    parasitics of the start's routed block
+#   ECO_LIST          endpoint lists, written by collect and read by insert
+#   ECO_NAME          name of the session's report
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. flow setup.tcl]
+read_def $::env(ECO_IN)
+source [file join [file dirname [info script]] .. flow timing.tcl]
+
+if {[llength $corners] != 1} {
+    error "global_route.tcl times one corner a session, not $corners"
+}
+
+set block   [ord::get_db_block]
+set out_dir $::env(ECO_ROUTE_DIR)
+set step    $::env(ECO_STEP)
+set name    $::env(ECO_NAME)
+set report  $out_dir/global_$name.rpt
+
+# Margins in ps. Endpoints of the change under ECO_HOLD_TARGET_PS are listed
+# and buffered up to it: it is the release flow's hold margin at global
+# routing (GR_HOLD_MARGIN_PS), which leaves room for the change of the
+# estimated nets once routed. A BUFx2 adds about 10 ps at FF and up to 45 ps
+# at SS, so an endpoint takes only as many as its setup slack at SS allows
+# with 15 ps left, as in the release flow's hold stage (flow/eco_hold.tcl).
+set hold_target   $::env(ECO_HOLD_TARGET_PS)
+set buffer_fast   10.0
+set buffer_slow   45.0
+set setup_guard   15.0
+set most_buffers  5
+set path_limit    5000
+set buffer_cell   BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# Every wire goes, the clock's too, so that the router sees one consistent
+# block; the clock tree's cells and sinks stay.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    $net clearGuides
+}
+puts "eco global route $name: wires taken off: $destroyed"
+
+# The layer adjustments of flow/global_route.tcl
+proc route_globally {report_file} {
+    set_global_routing_layer_adjustment M2 0.65
+    set_global_routing_layer_adjustment M3 0.50
+    set_global_routing_layer_adjustment M4 0.25
+    set_global_routing_layer_adjustment M5-M7 0.15
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    global_route -congestion_iterations 50 -congestion_report_file $report_file
+    estimate_parasitics -global_routing
+}
+route_globally $out_dir/congestion_$name.rpt
+
+# Global-route estimates of the clock put a macro's clock pin 25 ps late
+# against its flops where the routed start shows none of it (run r018: -23 ps
+# of hold at FF on a start path that the routed block holds by more than
+# 8 ps), so every net that the patch left alone is timed with its routed
+# parasitics from the start's extraction, read over the estimates, and only
+# the changed and new nets keep the estimates.
+set kept_spef $out_dir/start_kept_$name.spef
+exec python3 [file join [file dirname [info script]] spef_keep.py] $::env(ECO_START_SPEF) \
+    $::env(ECO_NETS) $kept_spef >@ stdout
+read_spef $kept_spef
+
+# In shift, test_mode is released as in flow/global_route.tcl: held at 1, it
+# stops the clock at the collar bypass gates in OpenSTA.
+if {[string match *shift.sdc $::env(SDC_FILE)]} {
+    unset_case_analysis [get_ports test_mode]
+}
+
+file delete $report
+foreach command {
+    {report_worst_slack -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1}
+} {
+    tee -file $report -append $command
+}
+
+# ------------------------------------------------------------------------------
+# New logic
+# ------------------------------------------------------------------------------
+
+# An endpoint belongs to the change if its cell is new or the net at its pin
+# was created or changed by the patch stage. Other endpoints are the start's,
+# whose hold the release flow's routed stage mends by swaps after routing.
+proc read_names {path} {
+    set names [dict create]
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} {
+            dict set names $line 1
+        }
+    }
+    close $channel
+    return $names
+}
+set new_cells [read_names $::env(ECO_CELLS)]
+set new_nets  [read_names $::env(ECO_NETS)]
+
+proc belongs_to_change {pin} {
+    set inst_name [get_full_name [$pin instance]]
+    set net [$pin net]
+    if {[dict exists $::new_cells $inst_name]} {
+        return 1
+    }
+    return [expr {$net ne "NULL" && [dict exists $::new_nets [get_full_name $net]]}]
+}
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+
+switch -- $step {
+    collect {
+        set channel [open $::env(ECO_LIST) w]
+        puts $channel "# endpoints of the change under $hold_target ps of hold at the $corners corner on global-route estimates: pin slack_ps"
+        set count 0
+        set others 0
+        foreach path_end [find_timing_paths -path_delay min -group_path_count $path_limit \
+                              -endpoint_path_count 1 -slack_max $hold_target] {
+            set pin [$path_end pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            if {![belongs_to_change $pin]} {
+                incr others
+                continue
+            }
+            puts $channel "[get_full_name $pin] [format %.1f [get_property $path_end slack]]"
+            incr count
+        }
+        close $channel
+        puts "eco global route $name: endpoints of the change under the margin: $count, start endpoints under it: $others"
+    }
+    insert {
+        if {$corners ne "slow"} {
+            error "the insert step judges setup and runs at the slow corner"
+        }
+        set listed [dict create]
+        foreach list_file $::env(ECO_LIST) {
+            set channel [open $list_file]
+            foreach line [split [read $channel] "\n"] {
+                if {[string match "#*" $line] || [string trim $line] eq ""} {
+                    continue
+                }
+                if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+                    error "unparsed line in $list_file: $line"
+                }
+                lassign $line pin_name slack
+                if {![dict exists $listed $pin_name] || $slack < [dict get $listed $pin_name]} {
+                    dict set listed $pin_name $slack
+                }
+            }
+            close $channel
+        }
+        set chosen {}
+        set left 0
+        foreach pin_name [lsort [dict keys $listed]] {
+            set pin [sta::find_pin $pin_name]
+            if {$pin eq "" || $pin eq "NULL"} {
+                error "eco global route: no pin $pin_name"
+            }
+            set needed [expr {min($most_buffers, int(ceil(($hold_target - [dict get $listed $pin_name]) / $buffer_fast)))}]
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF"} {
+                set needed [expr {min($needed, int(floor(($setup - $setup_guard) / $buffer_slow)))}]
+            }
+            if {$needed < 1} {
+                puts "eco global route $name: $pin_name left, setup slack [format %.1f $setup] ps"
+                incr left
+                continue
+            }
+            lappend chosen [list $pin $needed]
+        }
+        puts "eco global route $name: endpoints to buffer: [llength $chosen], left for setup: $left"
+
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        # insert_buffer legalizes each buffer with the detailed placer, which
+        # divides by zero (SIGFPE in pointOffMacro) until a placement command
+        # of the session has set it up (flow/global_route.tcl); every cell is
+        # locked, so nothing moves.
+        detailed_placement
+
+        # Each buffer goes ahead of the last: the first drives the pin.
+        set inserted 0
+        set hold_buffers {}
+        foreach choice $chosen {
+            lassign $choice pin needed
+            set db_inst [sta::sta_to_db_inst [$pin instance]]
+            set box [$db_inst getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set load $pin
+            for {set count 0} {$count < $needed} {incr count} {
+                insert_buffer -buffer_cell $buffer_cell -net [get_full_name [$load net]] -load_pins [list $load] \
+                    -location [list $x $y] -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+                # The buffer is found as the new driver of the load, since
+                # insert_buffer may add a number to the name it is given.
+                set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+                if {[llength $driver] != 1} {
+                    error "eco global route: [get_full_name $load] has [llength $driver] drivers after a buffer"
+                }
+                set buffer [get_cells -of_objects $driver]
+                if {[get_property $buffer ref_name] ne $buffer_cell} {
+                    error "eco global route: [get_full_name $load] is driven by [get_full_name $buffer], not a new buffer"
+                }
+                lappend hold_buffers [get_full_name $buffer]
+                set_placement_padding -instances [list [get_full_name $buffer]] -left 1 -right 1
+                set load [get_pins -of_objects $buffer -filter "direction == input"]
+                incr inserted
+            }
+        }
+        puts "eco global route $name: hold buffers inserted: $inserted"
+        if {$inserted > 0} {
+            detailed_placement
+        }
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+
+        set channel [open $::env(ECO_HOLD_CELLS) w]
+        puts $channel "# hold buffers of the change, written by eco/global_route.tcl"
+        foreach buffer $hold_buffers {
+            puts $channel $buffer
+        }
+        close $channel
+
+        if {$inserted > 0} {
+            foreach net [$block getNets] {
+                $net clearGuides
+            }
+            route_globally $out_dir/congestion_${name}_final.rpt
+        }
+        tee -file $report -append {report_worst_slack -max -digits 1}
+        write_db $::env(ECO_OUT)
+    }
+    default {
+        error "unknown ECO_STEP $step"
+    }
+}
