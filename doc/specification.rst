@@ -1353,13 +1353,26 @@ database.
                    two adjacent chain flops near it, preferably on its own clock leaf. The new
                    flop takes the net that fed the second flop's scan input, buffer
                    included, and feeds that input itself. The chain map is written again
-   routing         the wires of every start net whose pins changed destroyed, and every
-                   other routed net held as special wiring while the changed and new nets are
-                   routed (``eco/route.py``, a session read from the DEF), then attached
-                   again. Held nets near violations that the router leaves are released for
-                   another pass (run r018 gives the attempts)
-   hold            new and changed endpoints at least 8 ps at FF in ``func`` and ``shift``,
-                   and every start endpoint at least 6 ps and no less than in run r017
+   hold before     endpoints of the change (on a new cell or a changed or new net) under
+   routing         14 ps of hold at FF in ``func`` or ``shift``, the release flow's margin at
+                   global routing, each get a chain of ``BUFx2`` cells up to that margin, as
+                   many as setup at SS allows with 15 ps left. They are timed on
+                   global-route estimates for the changed and new nets and on the start's
+                   routed parasitics for every other net (``eco/global_route.tcl``,
+                   ``eco/spef_keep.py``), since estimates of the whole clock tree put
+                   macro clock pins 25 ps late
+   routing         every wire taken off and the block routed again with release 1.0's
+                   settings from global routing on (``eco/global_route.tcl``,
+                   ``flow/detail_route.tcl``), with every cell in its place. Routing only
+                   the changed nets between the held wires of the start left 25 violations
+                   on M2 at the new cells' pins that the router could not clear, and the
+                   router's own incremental mode went over the whole block from its first
+                   pass (run r018). The clock tree's cells and sinks stay and its wires are
+                   routed again; the frozen check counts the nets rerouted
+   hold            after routing, the release flow's two rounds of threshold-voltage swaps
+                   in place (``flow/eco.tcl``). Target: new and changed endpoints at least
+                   8 ps at FF in ``func`` and ``shift``, and every start endpoint at least
+                   6 ps and no less than in run r017
    views           fill, GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode,
                    chain map and memory-test map
    sign-off        own configuration with the same limits. The frozen check starts from

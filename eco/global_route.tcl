@@ -26,6 +26,14 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. flow setup.tcl]
 read_def $::env(ECO_IN)
+
+# flow/setup.tcl sets the wire parasitics only for a session that has its
+# block already, so they are set here, after the DEF, as it does: without
+# them the estimates carried pin capacitance alone, and a path of the change
+# that routing left 224 ps short at SS read 286 ps of slack (run r018).
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 source [file join [file dirname [info script]] .. flow timing.tcl]
 
 if {[llength $corners] != 1} {
@@ -49,6 +57,8 @@ set buffer_fast   10.0
 set buffer_slow   45.0
 set setup_guard   15.0
 set most_buffers  5
+# Setup margin of the repair of the change at SS on global-route estimates
+set setup_repair_margin 40.0
 set path_limit    5000
 set buffer_cell   BUFx2_ASAP7_75t_R
 
@@ -216,6 +226,60 @@ switch -- $step {
                 lappend locked $inst
             }
         }
+
+        # Setup of the change. The copied cones keep the cells that synthesis
+        # mapped them to, and the flow's repairs never saw them, so slew,
+        # capacitance and setup are repaired here at SS on the new cells and
+        # the nets between new cells alone: every start cell and every net
+        # with a start pin or a port is held (the resizer stops with RSZ-3006
+        # on a net whose load it may not touch), and only new cells move or
+        # change size. Gate cloning and pin swaps are left out, since a clone's
+        # inputs join the held nets of its original (ODB-0373).
+        foreach inst [$block getInsts] {
+            if {![dict exists $new_cells [$inst getName]]} {
+                $inst setDoNotTouch 1
+            } else {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        set touchable 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            set inner [expr {[llength [$net getBTerms]] == 0}]
+            foreach iterm [$net getITerms] {
+                if {![dict exists $new_cells [[$iterm getInst] getName]]} {
+                    set inner 0
+                    break
+                }
+            }
+            if {$inner} {
+                incr touchable
+            } else {
+                $net setDoNotTouch 1
+            }
+        }
+        puts "eco global route $name: nets between new cells open to the repair: $touchable"
+        tee -file $report -append {report_worst_slack -max -digits 1}
+        global_route -start_incremental
+        repair_design
+        repair_timing -setup -setup_margin $setup_repair_margin -skip_gate_cloning -skip_pin_swap
+        global_route -end_incremental
+        detailed_placement
+        foreach inst [$block getInsts] {
+            $inst setDoNotTouch 0
+        }
+        foreach net [$block getNets] {
+            $net setDoNotTouch 0
+        }
+        foreach inst [$block getInsts] {
+            if {[dict exists $new_cells [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        tee -file $report -append {report_worst_slack -max -digits 1}
+        tee -file $report -append {report_checks -path_delay max -group_path_count 3 -digits 1}
         # insert_buffer legalizes each buffer with the detailed placer, which
         # divides by zero (SIGFPE in pointOffMacro) until a placement command
         # of the session has set it up (flow/global_route.tcl); every cell is

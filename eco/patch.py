@@ -207,6 +207,38 @@ def port_net(port_name, index, width):
     return bterm.getNet()
 
 
+# A start net that new logic reads takes one new buffer at its driver, and the
+# new loads hang on the buffer's output, so that the start net gains one input
+# pin beside its driver and no wire to the new cells. Tapped directly, the
+# reset synchronizer's output drove the new cells 60 um away, and its path to
+# m_axi_rready lost 40 ps at SS on estimates (run r018).
+tap_buffer_master = "BUFx2_ASAP7_75t_R"
+tap_of_net = {}
+tap_anchor = {}
+
+
+def tapped(net, anchor):
+    if net.getId() in tap_of_net:
+        return tap_of_net[net.getId()]
+    buffer = create_inst(master_of(tap_buffer_master))
+    buffer.findITerm("A").connect(net)
+    output = create_net()
+    buffer.findITerm("Y").connect(output)
+    tap_of_net[net.getId()] = output
+    tap_anchor[buffer] = anchor
+    return output
+
+
+def start_tap(inst, pin):
+    return tapped(start_net(inst, pin), center(inst))
+
+
+def port_tap(port_name, index, width):
+    net = port_net(port_name, index, width)
+    box = [bterm for bterm in net.getBTerms()][0].getBBox()
+    return tapped(net, ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+
+
 # New flops are scan twins of the flops that synthesis chose.
 twin_pattern = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(L|R|SL)$")
 new_flops = {}
@@ -243,7 +275,7 @@ def net_for_bit(bit):
             fail(f"bit {current} has no driver")
         kind, name, pin, width = source
         if kind == "port":
-            net_of_bit[current] = port_net(name, pin, width)
+            net_of_bit[current] = port_tap(name, pin, width)
             stack.pop()
             continue
         cell = synth["cells"][name]
@@ -257,7 +289,7 @@ def net_for_bit(bit):
             else:
                 if name not in by_name:
                     fail(f"cut register {name} is missing in the start")
-                net_of_bit[current] = start_net(by_name[name], pin)
+                net_of_bit[current] = start_tap(by_name[name], pin)
             stack.pop()
             continue
         inputs = [b for p, bits in cell["connections"].items()
@@ -309,12 +341,12 @@ def new_flop_net(pattern):
 
 read_flops = [start_flop(f"reg_rdata[{index}]_reg") for index in range(32)]
 port_map = {
-    "test_mode": lambda index: port_net("test_mode", 0, 1),
-    "rst_n": lambda index: port_net("rst_n", 0, 1),
-    "reset_stage_n": lambda index: start_net(start_flop("u_reset.stage[1]_reg"), "QN"),
-    "state_decode_n": lambda index: start_net(start_flop(f"u_registers.state[{decode_bit}]_reg"), "QN"),
-    "access_write_n": lambda index: start_net(start_flop("u_registers.access_write_reg"), "QN"),
-    "access_address_n": lambda index: start_net(start_flop(f"u_registers.access_address[{index}]_reg"), "QN"),
+    "test_mode": lambda index: port_tap("test_mode", 0, 1),
+    "rst_n": lambda index: port_tap("rst_n", 0, 1),
+    "reset_stage_n": lambda index: start_tap(start_flop("u_reset.stage[1]_reg"), "QN"),
+    "state_decode_n": lambda index: start_tap(start_flop(f"u_registers.state[{decode_bit}]_reg"), "QN"),
+    "access_write_n": lambda index: start_tap(start_flop("u_registers.access_write_reg"), "QN"),
+    "access_address_n": lambda index: start_tap(start_flop(f"u_registers.access_address[{index}]_reg"), "QN"),
     "probes_n": lambda index: new_flop_net(f"*probes[{index}]_reg"),
     "misses_n": lambda index: new_flop_net(f"*misses[{index}]_reg"),
     "read_old": lambda index: start_net(read_flops[index], "D"),
@@ -417,6 +449,9 @@ for inst in new_insts:
 for inst in new_insts:
     inst.setPlacementStatus("NONE")
 tcl(f"global_placement -incremental -density {os.environ.get('ECO_DENSITY', '0.7')} -pad_left 1 -pad_right 1")
+for buffer, (x, y) in tap_anchor.items():
+    buffer.setLocation(int(x - buffer.getMaster().getWidth() / 2), int(y - buffer.getMaster().getHeight() / 2))
+note(f"taps: {len(tap_anchor)} start nets and ports read through a buffer at their driver")
 tcl("detailed_placement")
 note(f"placed {len(new_insts)} new cells beside their drivers and loads")
 
@@ -509,8 +544,27 @@ for name, flop in sorted(new_flops.items()):
     flop_leaf[name] = leaf["net"]
 leaf_center = {leaf["net"].getId(): leaf["center"] for leaf in leaves}
 far = max(distance(center(new_flops[name]), leaf_center[net.getId()]) for name, net in flop_leaf.items())
+
+# A new flop farther than ECO_LEAF_REACH_UM from the middle of its leaf's
+# sinks then moves towards it to that distance, and its logic stays where it
+# was placed. Left beside its logic, up to 56 um from its leaf's driver, a
+# flop read up to 64.6 ps of clock slew at TT against 60 (run r018, routed),
+# where the start's sinks lie within 21 um of theirs.
+reach = float(os.environ.get("ECO_LEAF_REACH_UM", "15")) * block.getDbUnitsPerMicron()
+moved_flops = 0
+for name, flop in new_flops.items():
+    leaf_x, leaf_y = leaf_center[flop_leaf[name].getId()]
+    flop_x, flop_y = center(flop)
+    gap = distance((flop_x, flop_y), (leaf_x, leaf_y))
+    if gap <= reach:
+        continue
+    x = leaf_x + (flop_x - leaf_x) * reach / gap
+    y = leaf_y + (flop_y - leaf_y) * reach / gap
+    flop.setLocation(int(x - flop.getMaster().getWidth() / 2), int(y - flop.getMaster().getHeight() / 2))
+    moved_flops += 1
 note(f"clock: {len(new_flops)} new sinks on {len(set(flop_leaf.values()))} leaves, "
-     f"farthest {far / block.getDbUnitsPerMicron():.1f} um from its leaf's sinks")
+     f"farthest {far / block.getDbUnitsPerMicron():.1f} um from its leaf's sinks where placed; "
+     f"{moved_flops} moved to within {reach / block.getDbUnitsPerMicron():.0f} um of them")
 
 # ------------------------------------------------------------------------------
 # Scan chains

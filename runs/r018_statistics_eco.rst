@@ -81,6 +81,11 @@ Table 1 gives the routing attempts in order. Each decided the next.
                                                     and the second round, after incremental
                                                     global routing, left the same 25 (see
                                                     section 5)
+   8    every wire taken off and the block routed   12,584 violations after the first pass, as
+        again from global routing with release      against 19,337 in run r017; see section 7
+        1.0's settings, the placement of the
+        patch stage kept (``eco/global_route.tcl``,
+        ``flow/detail_route.tcl``)
    ===  ==========================================  ===============================================
 
 The copied cones had gathered where their mean positions fell: 311 of the 610
