@@ -1336,7 +1336,9 @@ database.
                    be coded alike in both syntheses, and a cone that reaches an unnamed
                    register fails the step. The reset multiplexer of ``bvsp_reset`` is copied
                    with the cones, so ``rst_n`` reaches the new flops in ``shift`` on its own
-                   path, which the hold step times and buffers
+                   path, which the hold step times and buffers. Each start net or port that
+                   the new logic reads does so through one new ``BUFx2`` at its driver, so
+                   the start net gains one pin there and no wire to the new cells
    read data       the D input of each ``reg_rdata`` bit becomes its old D ORed with the
                    selected count bit, loaded in the DECODE state, which is decoded from its
                    one-hot state bit alone (``eco/read_data_patch.sv``, synthesized by Yosys
@@ -1347,12 +1349,17 @@ database.
                    locked, and no start cell or macro moved. The new flops are ``SDFHx1``
                    scan flops
    clock           each new flop joins the nearest ungated clock leaf that clocks no macro
-                   and no collar flop, two new flops a leaf at most, and the clock check
-                   holds insertion, skew and clock-gate slew to their limits
+                   and no collar flop, two new flops a leaf at most, and moves to within
+                   15 um of the middle of that leaf's sinks; the clock check holds
+                   insertion, skew and clock-gate slew to their limits
    scan            8 or 9 new flops a chain, the shortest chains first, each spliced between
                    two adjacent chain flops near it, preferably on its own clock leaf. The new
                    flop takes the net that fed the second flop's scan input, buffer
                    included, and feeds that input itself. The chain map is written again
+   setup           slew, capacitance and setup at SS repaired on the new cells and the
+                   nets between them alone (every start cell and every other net held),
+                   with a margin of 40 ps on global-route estimates, since the copied cones
+                   keep the cells that synthesis mapped them to
    hold before     endpoints of the change (on a new cell or a changed or new net) under
    routing         14 ps of hold at FF in ``func`` or ``shift``, the release flow's margin at
                    global routing, each get a chain of ``BUFx2`` cells up to that margin, as

@@ -81,10 +81,10 @@ Table 1 gives the routing attempts in order. Each decided the next.
                                                     and the second round, after incremental
                                                     global routing, left the same 25 (see
                                                     section 5)
-   8    every wire taken off and the block routed   12,584 violations after the first pass, as
-        again from global routing with release      against 19,337 in run r017; see section 7
-        1.0's settings, the placement of the
-        patch stage kept (``eco/global_route.tcl``,
+   8    every wire taken off and the block routed   0 violations after 7 passes; its timing showed
+        again from global routing with release      faults of the stages before routing (section
+        1.0's settings, the patch stage's           6)
+        placement kept (``eco/global_route.tcl``,
         ``flow/detail_route.tcl``)
    ===  ==========================================  ===============================================
 
@@ -111,8 +111,8 @@ kept, with the 65 new flops as the excepted clock-tree changes. Its figures:
 
 The fill that the stage removes is not counted as removed cells.
 
-No routing attempt reached zero violations, so the ECO's routed database
-does not exist yet. The best is try 6: 25 violations on M2 (10 shorts, 12
+None of tries 1 to 7, which routed the changed nets alone, reached zero
+violations. The best is try 6: 25 violations on M2 (10 shorts, 12
 end-of-line keep-outs, 3 end-of-line spacings) in 14 spots across the die.
 21 of them name a new net (``eco_net_*``), against a start net in 13 and
 against another new net in 8, and 4 name two start nets. Its second round reported exactly the first round's violations: the
@@ -136,9 +136,55 @@ the held nets about 2 minutes, and a routing round of 20 passes about 25
 minutes, against 15 minutes for the router's first pass alone in tries 1 and
 2.
 
-6 Not run
+6 Try 8: the block routed again
+===============================
+
+Try 8 (commit 3836598) took every wire off the placed database of the patch
+stage, routed it globally with the settings of ``flow/global_route.tcl`` and
+in detail with ``flow/detail_route.tcl``, after hold buffers for the
+change's endpoints (``eco/global_route.tcl``). Detailed routing converged as
+release 1.0's did: 12,584, 1,668, 1,051, 21, 1, 1 and 0 violations after its
+seven passes, in 67 minutes at 12 threads (peak 33 GB).
+
+The timing of the routed result showed three faults of the stages before it,
+none of the routing:
+
+- Setup at SS: 47 endpoints missed, the worst by 224.5 ps, all on the copied
+  cones, from ``clear_statistics_reg`` through 14 levels of OR gates to
+  ``texture_probes[*]_reg``. The cones keep the cells that synthesis mapped
+  them to, and no repair had timed them. The global-route sessions had read
+  the design from its DEF after ``flow/setup.tcl``, which sets the wire
+  parasitics only for a session whose block exists already, so their
+  estimates carried pin capacitance alone and read that path at +286 ps.
+  With the wire parasitics set, the same estimates read -302 ps.
+- The release flow's swap stage (``flow/eco.tcl``) stopped with a
+  segmentation fault in OpenSTA's path properties in its loop over setup
+  misses, which run r017 never entered. The flow is frozen at release 1.0,
+  so the ECO has to reach routing without setup misses.
+- Clock slew at TT: three new flops read 61.7 to 64.6 ps at their clock pins
+  against 60. They stood 51 to 56 um from their leaf's driver, where the
+  start's sinks lie within 21 um.
+
+On estimates, the new cells had also made the start path from the reset
+synchronizer to ``m_axi_rready`` 40 ps slower: the new logic read
+``u_reset.stage[1]_reg`` directly, 60 um away.
+
+Commit bc6bc1b mends all three before routing (specification, table 24):
+each start net and port that the new logic reads does so through one buffer
+at its driver (34 of them), a new flop farther than 15 um from the middle of
+its leaf's sinks moves to that distance (33 of 65), the global-route sessions
+set the wire parasitics after the DEF, and the insert session repairs slew,
+capacitance and setup at SS on the new cells and the nets between them alone,
+with every start cell and every other net held, to a margin of 40 ps. On
+that session's estimates (start nets on their routed parasitics), the worst
+setup slack then lay on start paths (+9.0 ps from ``u_axi_read.r_read_reg``
+to ``chroma_wdata[87]_reg``, +16.1 ps at sign-off in run r017), and every path
+of the change had at least +13.7 ps; 10 endpoints of the change under 14 ps
+of hold at FF took 15 buffers. The result of these stages is run r019's.
+
+7 Not run
 =========
 
-The hold stage, fill, GDS, views and sign-off of the ECO result have not run
-yet, so no timing, clock, hold or frozen figure of release 1.1 exists. The
-release run (``make signoff`` from a clean checkout) has not run.
+Try 8's routed database was not carried further: its timing showed the
+faults of section 6, and the stages were mended before another route. The
+ECO's sign-off belongs to the release run (run r019).
