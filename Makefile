@@ -491,6 +491,11 @@ $(ECO_FINAL_DIR)/floorplan.png: $(ECO_FINAL_DB) flow/floorplan_image.py
 # ------------------------------------------------------------------------------
 
 ECO_VIEWS_DIR  := $(ECO_DIR)/views
+# The corners and modes of the views are set here, ahead of both view lists:
+# set further down, they left release 1.1's list without its models and
+# constraints, and the view check ran before them (run r019).
+VIEW_CORNERS   := slow fast typical
+VIEW_MODES     := func mbist shift
 ECO_VIEW_FILES := $(ECO_VIEWS_DIR)/bvsp.v $(ECO_VIEWS_DIR)/bvsp.gds \
                   $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/bvsp_$(corner).lib) \
                   $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS_DIR)/bvsp_$(mode).sdc) \
@@ -537,8 +542,6 @@ mbist-map:  $(ECO_VIEWS_DIR)/bvsp_mbist_map.txt
 # ------------------------------------------------------------------------------
 
 export VIEWS_DIR := $(DESIGN_DIR)/views
-VIEW_CORNERS     := slow fast typical
-VIEW_MODES       := func mbist shift
 VIEW_FILES       := $(VIEWS_DIR)/bvsp.v $(VIEWS_DIR)/bvsp.gds \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/bvsp_$(corner).lib) \
                     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/bvsp_$(mode).sdc) \

@@ -34,6 +34,17 @@ read_def $::env(ECO_IN)
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# A DEF carries no global-connection rules, so those of flow/pdn.tcl are set
+# again, for the new cells here and for the fill that flow/finish.tcl adds:
+# without them 976,710 supply pins of the new cells and the fill stood on no
+# net at sign-off (run r019).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSSE$}
+global_connect
 source [file join [file dirname [info script]] .. flow timing.tcl]
 
 if {[llength $corners] != 1} {
@@ -338,6 +349,8 @@ switch -- $step {
             route_globally $out_dir/congestion_${name}_final.rpt
         }
         tee -file $report -append {report_worst_slack -max -digits 1}
+        tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
+        global_connect
         write_db $::env(ECO_OUT)
     }
     default {
