@@ -276,8 +276,8 @@ read the requirements, the plan, the change and the release 1.0 RTL and
 constraints. The review worked the counting, the clear against the write order
 and the register read, reset and scan, clock gating, hold and setup on the new
 paths, the equivalence of the read-data patch and the ECO steps. Table 4 gives
-its findings. Where a fix rests on the ECO's own run, that run has not yet
-finished (run r018).
+its findings. Where a fix rests on the ECO's own run, the figures are those of
+run r019, the first run of release 1.1, which is not signed off.
 
 .. list-table:: Table 4  Findings of the review of the texture-cache statistics
    :header-rows: 1
@@ -296,7 +296,9 @@ finished (run r018).
      - The patch decodes the DECODE state from its one-hot bit alone and
        ORs the count bit in at D. The slack at the 32 D pins is read after
        routing.
-     - ECO timing at SS (run r018, not yet reached)
+     - sign-off timing at SS (run r019): every register-to-register path
+       met, the worst at +9.0 ps elsewhere, so the 32 ``reg_rdata`` D pins
+       have more; their own figure was not read
    * - R4-2
      - TEXTURE_MISSES does not follow from the command stream: the victim of
        a miss depends on the lines that queued requests pin, which follow
@@ -339,23 +341,25 @@ finished (run r018).
      - low
      - 8 ps is the aim for new and changed endpoints; start endpoints keep
        at least 6 ps and no less than in run r017.
-     - ECO hold stage (run r018, not yet reached)
+     - not met in run r019: with every wire routed again, hold at FF read
+       +4.2 ps into ``u_luma_collar_5`` ``wd_in[50]`` and +5.1 ps into
+       ``u_chroma_collar_0`` ``addr_in[4]``, both start macro inputs (open)
    * - R4-7
      - The nearest ungated leaf can carry a macro clock pin or collar flops,
        whose paths have the block's smallest margins.
      - low
      - New flops join only leaves that clock no macro and no collar flop,
        two new flops a leaf at most.
-     - ``eco/patch.py`` (65 flops on 33 leaves, run r018); clock check after
-       the ECO (not yet reached)
+     - ``eco/patch.py`` (65 flops on 40 leaves, run r019); clock check and
+       sign-off's clocks check passed (run r019)
    * - R4-8
      - Splicing by location alone would put most new flops into the one or
        two chains that cross the tag area.
      - low
      - Each chain takes 8 or 9 new flops, the shortest chains first, then
        the nearest link.
-     - ``eco/patch.py`` (chains of 1,842 and 1,843 flops, run r018); scan
-       shift check after the ECO (not yet reached)
+     - ``eco/patch.py`` (chains of 1,842 and 1,843 flops); scan shift through
+       every chain, 0 mismatches (run r019)
    * - R4-9
      - Copying the cones up to registers and ports copies the reset
        multiplexer, which adds ``rst_n`` paths to the new flops in
@@ -363,7 +367,8 @@ finished (run r018).
      - low
      - Kept: the copied logic equals the resynthesis, and the new paths are
        timed and buffered by the ECO's hold stage.
-     - ECO hold stage (run r018, not yet reached)
+     - ECO hold step before routing (15 buffers on 10 endpoints of the
+       change) and sign-off hold met at every corner (run r019)
    * - R4-10
      - The reason first given for no clock gate (insertion) was wrong: a
        gate above a leaf need not add delay.
@@ -378,5 +383,5 @@ finished (run r018).
      - low
      - The patch takes the DECODE bit alone, whose index the stage reads
        from both syntheses' FSM logs and checks equal.
-     - ``eco/patch.py`` (bit 3 in both); equivalence after the ECO (not yet
-       reached)
+     - ``eco/patch.py`` (bit 3 in both); sign-off's equivalence against the
+       resynthesis passed (run r019)

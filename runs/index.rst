@@ -30,7 +30,8 @@ the stage reached does not produce.
    r015   2026-12-25  61013e8   sign-off    +15.4     0         +6.9    0         0       22,855
    r016   2026-12-25  0204619   sign-off    +15.4     0         +6.9    0         0       22,855
    r017   2026-12-25  1b74b70   release     +15.4     0         +6.9    0         0       22,855
-   r018   2026-12-26  8f96a93   eco route   --        --        --      --        --      --
+   r018   2026-12-26  3836598   eco route   -224.5    -4,866.0  --      0         0       --
+   r019   2026-12-26  bc6bc1b   sign-off    +7.0      0         +4.2    0         0       --
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -134,10 +135,22 @@ r017_release_1_0.rst.
 Run r018 is the first pass of release 1.1's ECO on a copy of run r017's
 build, whose final database equals run r017's by md5. It placed, clocked and
 stitched the 65 new flops and their 545 cells with no start cell moved, and
-decided how the changed nets are routed: the router's incremental mode routed
-the whole block again, so every other wire is held while the changed nets and
-their neighbours are routed. Its routing has not reached zero violations (25
-left at best). Its record is r018_statistics_eco.rst.
+decided how the changed nets are routed. Routing the changed nets alone
+between the held wires of the start never reached zero violations (25 left at
+best), so its eighth try routed the whole block again with the patch stage's
+placement, which converged in 7 passes; the row gives that try's setup at SS
+after routing (commit 3836598), whose misses on the copied cones, with the
+other faults it showed, were mended before run r019. Its record is
+r018_statistics_eco.rst.
+
+Run r019 is the first ``make signoff`` of release 1.1 from a clean checkout
+with an empty build folder (commit bc6bc1b, 3 hours 56 minutes). Release
+1.0's start was rebuilt equal to run r017's, and the ECO's routing converged,
+but sign-off failed on the supply connections of the new cells and the fill,
+on slew at the scan inputs and enables of the new flops and on one load, and
+the hold margin read +4.2 ps at FF against 6; the row's setup and hold are
+sign-off's worst. Its record, with the cause of each failure and what was
+mended, is r019_release_1_1_first.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
