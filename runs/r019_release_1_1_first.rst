@@ -131,7 +131,29 @@ routing the changed nets between the start's held wires did not converge
 (run r018). Keeping the start's clock wires, and routing the signal nets
 around them, is the next attempt for both.
 
-6 Not done
+6 After the run
+===============
+
+Tried on run r018's build up to global routing, after the run:
+
+- The global-connection rules of commit 1dc2f60: the global-route stage's
+  database then held 5 rules and no supply pin on no net (run r019's had 0
+  rules and 1,416 such pins of new cells).
+- Slew and capacitance repair on every changed net, with the scan pins
+  released from case analysis: the resizer sized 15 start buffers of the
+  scan-enable tree from BUFx2 to BUFx3, which the stage refused (a start cell
+  resized), and with the drivers of changed nets held it stopped with
+  RSZ-3006 on a held load. Not kept.
+- One new buffer at the driver of each scan input, scan output link and scan
+  enable of a new flop (195 buffers, branch ``eco-scan-buffers``): the slew
+  at SS on estimates fell to 352.4 ps at ``texture_probes[8]_reg/SE``, with
+  2 pins of new flops over 320, but the setup of the change at SS then read
+  -3.9 ps after its repair (from ``u_texture_cache.fill_count[1]_reg`` to
+  ``texture_probes[0]_reg``, where the start register's output took 147 ps),
+  against +13.7 ps without the buffers. Not on the main line until that is
+  mended.
+
+7 Not done
 ==========
 
 Release 1.1 is not signed off and not tagged. ``runs/signoff.csv`` keeps
