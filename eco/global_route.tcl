@@ -92,11 +92,47 @@ set buffer_cell   BUFx2_ASAP7_75t_R
 # Global routing
 # ------------------------------------------------------------------------------
 
-# Every wire goes, the clock's too, so that the router sees one consistent
-# block; the clock tree's cells and sinks stay.
+# Every signal wire goes, so that the router sees one consistent block. The
+# wires of the clock tree's own nets (driven by the clock port or a tree
+# buffer: root, branches and leaves) stay as the start routed them, unless the
+# patch stage changed the net (a leaf that took a new flop). Routed again, the
+# leaf clknet_leaf_34_clk came out with the same total resistance and
+# capacitance but a longer run to seven clock gates, whose CLK slew at TT
+# went from 38.5-41.4 ps to 58.6-61.7 ps against 60 (run r020). The outputs
+# of the clock gates are routed again with the signals: with their wires
+# kept as well, 1,128 of the router's 3,747 violations after its second pass
+# lay on them, 949 against the supply rails on M1 and M2, against 81 on the
+# tree's own nets (scratch run on run r020's start, not finished).
+set changed_names [dict create]
+set channel [open $::env(ECO_NETS)]
+foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+        dict set changed_names $line 1
+    }
+}
+close $channel
+proc tree_net {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            return [expr {[$master getType] eq "CORE" && ![string match ICG* [$master getName]]}]
+        }
+    }
+    return 0
+}
 set destroyed 0
+set kept_clock 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"
+        && ![dict exists $changed_names [$net getName]] && [tree_net $net]} {
+        incr kept_clock
         continue
     }
     set wire [$net getWire]
@@ -106,7 +142,7 @@ foreach net [$block getNets] {
     }
     $net clearGuides
 }
-puts "eco global route $name: wires taken off: $destroyed"
+puts "eco global route $name: wires taken off: $destroyed, clock tree nets kept with their wires: $kept_clock"
 
 # The layer adjustments of flow/global_route.tcl
 proc route_globally {report_file} {
