@@ -1388,14 +1388,19 @@ database.
                    buffered here because routing every wire again moved them by up to
                    3.9 ps (run r019) and a buffer after routing costs the router another
                    pass over the block
-   routing         every wire taken off and the block routed again with release 1.0's
-                   settings from global routing on (``eco/global_route.tcl``,
+   routing         every signal wire taken off and the block routed again with release
+                   1.0's settings from global routing on (``eco/global_route.tcl``,
                    ``flow/detail_route.tcl``), with every cell in its place. Routing only
                    the changed nets between the held wires of the start left 25 violations
                    on M2 at the new cells' pins that the router could not clear, and the
                    router's own incremental mode went over the whole block from its first
-                   pass (run r018). The clock tree's cells and sinks stay and its wires are
-                   routed again; the frozen check counts the nets rerouted
+                   pass (run r018). The clock tree's cells and sinks stay, and so do the
+                   wires of its own nets (driven by the clock port or a tree buffer) that
+                   the patch stage did not change: routed again, one leaf gave seven
+                   clock gates up to 61.7 ps of CLK slew at TT against 60 (run r020). The
+                   outputs of the clock gates and the leaves that took a new flop are
+                   routed again with the signals; the frozen check counts the nets
+                   rerouted
    hold            after routing, the release flow's two rounds of threshold-voltage swaps
                    in place (``flow/eco.tcl``), and a third whose lists keep the escaped
                    names of bus-bit registers (``eco/brace_names.py``; the flow's own lists

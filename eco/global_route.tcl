@@ -102,7 +102,15 @@ set buffer_cell   BUFx2_ASAP7_75t_R
 # of the clock gates are routed again with the signals: with their wires
 # kept as well, 1,128 of the router's 3,747 violations after its second pass
 # lay on them, 949 against the supply rails on M1 and M2, against 81 on the
-# tree's own nets (scratch run on run r020's start, not finished).
+# tree's own nets (scratch run on run r020's start, not finished). The 16 tree
+# nets with a non-default rule (the root and the trunks, double width and
+# spacing) are routed again too: kept, they stood against the supply rails
+# on M1 and M2 (as the clock gates' outputs, which carry such rules too, had
+# done; why the router reads the start's clean wires so is not known), 37 of
+# the 47 violations that five passes could not clear named a clock net with
+# such a rule, and the
+# router's stubborn-tile pass then outgrew the machine's 47 GB and was
+# stopped by the kernel (run r021).
 set changed_names [dict create]
 set channel [open $::env(ECO_NETS)]
 foreach line [split [read $channel] "\n"] {
@@ -131,6 +139,7 @@ foreach net [$block getNets] {
         continue
     }
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"
+        && [$net getNonDefaultRule] eq "NULL"
         && ![dict exists $changed_names [$net getName]] && [tree_net $net]} {
         incr kept_clock
         continue
