@@ -1396,11 +1396,13 @@ database.
                    router's own incremental mode went over the whole block from its first
                    pass (run r018). The clock tree's cells and sinks stay, and so do the
                    wires of its own nets (driven by the clock port or a tree buffer) that
-                   the patch stage did not change: routed again, one leaf gave seven
-                   clock gates up to 61.7 ps of CLK slew at TT against 60 (run r020). The
-                   outputs of the clock gates and the leaves that took a new flop are
-                   routed again with the signals; the frozen check counts the nets
-                   rerouted
+                   carry no non-default rule and that the patch stage did not change:
+                   routed again, one leaf gave seven clock gates up to 61.7 ps of CLK
+                   slew at TT against 60 (run r020). The outputs of the clock gates, the
+                   root and trunk nets with their non-default rule (kept, they stood
+                   against the supply rails in the router's eyes, run r021) and the
+                   leaves that took a new flop are routed again with the signals; the
+                   frozen check counts the nets rerouted
    hold            after routing, the release flow's two rounds of threshold-voltage swaps
                    in place (``flow/eco.tcl``), and a third whose lists keep the escaped
                    names of bus-bit registers (``eco/brace_names.py``; the flow's own lists

@@ -33,6 +33,7 @@ the stage reached does not produce.
    r018   2026-12-26  3836598   eco route   -224.5    -4,866.0  --      0         0       --
    r019   2026-12-26  bc6bc1b   sign-off    +7.0      0         +4.2    0         0       --
    r020   2026-12-26  a4c9a16   sign-off    +12.2     0         +5.8    0         0       --
+   r021   2026-12-26  63e8c1b   eco route   --        --        --      0         47      --
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -162,6 +163,15 @@ SIGNOFF PASS in all three modes, and two own checks failed: the hold margin
 because they lose bus-bit names) and a clock gate's CLK slew at TT (61.7 ps),
 both moved by routing the clock tree's wires again. Its record is
 r020_release_1_1.rst.
+
+Run r021 is release 1.1's third ``make signoff`` from a clean checkout with
+an empty build folder (commit 63e8c1b), whose ECO routing keeps the wires of
+the clock tree's own nets. Release 1.0's start was rebuilt equal to run
+r017's; the ECO's detailed routing stood at 47 violations after pass 5, 37 of
+them on kept clock nets with a non-default rule, and the kernel stopped its
+stubborn-tile pass for lack of memory (47 GB) after 3 hours 24 minutes. The
+row's DRC count is the router's last. Its record is
+r021_release_1_1_clock_wires.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
