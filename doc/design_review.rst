@@ -348,7 +348,9 @@ run r019, the first run of release 1.1, which is not signed off.
        before routing (no macro input under 8 ps after it), and read +5.8 ps
        on a scan link of the output buffer, which a third swap round with
        the registers' names kept brings to +8.3 ps on the same database
-       (commit 6bdbc1b, not yet through a full run; open)
+       (commit 6bdbc1b). Run r022 (commit 649b913, the clock tree's wires
+       kept, on run r021's build, not a release run) read +8.9 ps at FF in
+       every mode with no endpoint under 8 ps; open until a clean run shows it
    * - R4-7
      - The nearest ungated leaf can carry a macro clock pin or collar flops,
        whose paths have the block's smallest margins.

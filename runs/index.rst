@@ -34,6 +34,7 @@ the stage reached does not produce.
    r019   2026-12-26  bc6bc1b   sign-off    +7.0      0         +4.2    0         0       --
    r020   2026-12-26  a4c9a16   sign-off    +12.2     0         +5.8    0         0       --
    r021   2026-12-26  63e8c1b   eco route   --        --        --      0         47      --
+   r022   2026-12-27  649b913   sign-off    +5.1      0         +8.9    0         0       --
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -172,6 +173,14 @@ them on kept clock nets with a non-default rule, and the kernel stopped its
 stubborn-tile pass for lack of memory (47 GB) after 3 hours 24 minutes. The
 row's DRC count is the router's last. Its record is
 r021_release_1_1_clock_wires.rst.
+
+Run r022 is ``make signoff`` of commit 649b913 on run r021's build, whose
+start stages were up to date, so it is not a release run. The ECO keeps only
+the clock tree's nets without a non-default rule; its routing converged in
+19 passes (105 minutes), and sign-off ended in SIGNOFF PASS in all three
+modes with every own check passing (hold margin +8.9 ps at FF, clock-gate
+CLK slew 49.0 ps at TT). The row's setup and hold are sign-off's worst. Its
+record is r022_release_1_1_tree_wires.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
