@@ -130,7 +130,7 @@ equal to run r017's).
 
 - Setup at SS fell from +12.2 ps (run r020) to +5.1 ps, on a start path of
   the luma filters that the ECO did not change; its cause was not looked
-  into in this session.
+  into.
 - Nets rerouted rose from 49,524 (run r020) to 60,189 although fewer wires
   were taken off; how sign-off counts a rerouted net was not looked into.
 - The router needed 19 passes and 105 minutes, against 7 and 67 in run r020,
