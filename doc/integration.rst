@@ -134,7 +134,8 @@ gives them.
 The test controller holds ``test_mode`` and ``scan_enable`` at 0, runs ``clk`` at
 1.0 GHz and releases a reset of at least the minimum length. It then raises
 ``mbist_start`` for one rising edge or more. A level that stays high starts one
-test only, and a start while a test runs is ignored. The start is latched,
+test only, and a pin start while a start is pending or a test runs is
+ignored (interface specification, section 9.4). The start is latched,
 ``cmd_ready`` falls within two more edges, the accepted commands finish, and
 the test runs. ``mbist_done`` rises fewer than 20,000 cycles after the start
 when the unit is idle, and later by the time the accepted commands take when
@@ -157,7 +158,8 @@ then starts a second test.
    register                  bits   access   content
    ========================  =====  =======  ====================================================
    CONTROL (0x000)           1      W        MBIST_START, 1 starts the test
-   STATUS (0x004)            2      R        MBIST_RUNNING, test started and not done
+   STATUS (0x004)            2      R        MBIST_RUNNING, a start has been taken and
+                                             ``mbist_done`` has not yet risen
    STATUS (0x004)            3      R        MBIST_DONE, value of ``mbist_done``
    STATUS (0x004)            4      R        MBIST_FAIL, value of ``mbist_fail``
    MBIST_FAIL_MAP (0x018)    16:0   R        bit m set when macro m failed

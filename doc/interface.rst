@@ -64,11 +64,16 @@ clock.
 ==========
 
 A command is transferred on a rising edge of ``clk`` at which ``cmd_valid`` and
-``cmd_ready`` are both high. ``cmd_ready`` is low while the two-command skid
-buffer is full, while a register write waits, while a memory test is pending
-or running, and in reset. Table 2 gives
-the command word. Bit 0 of ``dv_x`` and of ``dv_y`` has no effect, because the
-depth block position rounds the disparity to whole samples.
+``cmd_ready`` are both high. ``cmd_valid`` may fall and ``cmd_data`` may change
+before a transfer, and only the word at the transfer edge is taken.
+``cmd_ready`` is low only while two accepted commands wait behind the one that
+the region walker holds, while a register write is pending, while a memory test
+is pending or running (section 7), and in reset (section 10.2). For a write it
+falls on the fifth ``clk`` edge after ``reg_req`` rises, or on the sixth when
+the first synchronizer stage misses the rise, so a command can still be taken
+on that edge. It rises again on the edge after the write is performed (section
+9.1). Table 2 gives the command word. Bit 0 of ``dv_x`` and of ``dv_y`` has no
+effect, because the depth block position rounds the disparity to whole samples.
 
 .. table:: Table 2  Command word
 
@@ -106,18 +111,22 @@ gives the limits of the fields, with W and H the picture size in PICTURE_SIZE.
    ``use_l0``, ``use_l1``           any
    ===============================  ==============================================================
 
-A PU is thus 8 to 64 samples wide and tall, and gives
-``(pu_width + 1) (pu_height + 1)`` regions of four beats each. A command outside
-the limits of table 3 still gives exactly four beats for each region and never
-hangs the unit. A region that lies right of the picture is predicted at the
-picture's last region column, and a region below it at the last region row,
-with the command's own disparity and views (specification, section 2.2). Its
-samples are therefore those of a region inside the picture, and no tile outside
-the picture is read. A command that names a view whose base registers hold no
-picture of the size in PICTURE_SIZE gives unspecified sample values. A command
-with ``use_l0`` and ``use_l1`` both 0 gives no beats, reads no memory and sets
-STATUS.EMPTY_COMMAND. A command that the intake takes while the disparity
-table is not loaded uses whatever the table holds, so its sample values are
+A PU is thus 8 to 64 samples wide and tall, and gives ``(pu_width + 1)
+(pu_height + 1)`` regions of four beats each. A command outside the limits of
+table 3 still gives exactly four beats for each region and never hangs the
+unit. A region that lies right of the picture is predicted at the picture's
+last region column, and a region below it at the last region row, with the
+command's own disparity and views (specification, section 2.2). Its samples are
+therefore those of a region inside the picture, and no tile outside the picture
+is read. A command taken while PICTURE_SIZE is outside the limits of table 6,
+as it is after reset, also gives exactly four beats for each region and never
+hangs the unit, but its samples, fills and counts are unspecified. Once a size
+within the limits is written, the commands taken after it run normally without
+a reset. A command that names a view whose base registers hold no picture of
+the size in PICTURE_SIZE gives unspecified sample values. A command with
+``use_l0`` and ``use_l1`` both 0 gives no beats, reads no memory and sets
+STATUS.EMPTY_COMMAND. A command that the intake takes while the disparity table
+is not loaded uses whatever the table holds, so its sample values are
 unspecified, and it sets STATUS.TABLE_UNLOADED.
 
 3 Prediction output
@@ -236,8 +245,11 @@ Bits not listed read 0 and ignore writes.
    0x000           CONTROL             2        CLEAR_STATISTICS     W       0      1 clears TEXTURE_PROBES and TEXTURE_MISSES
    0x004           STATUS              0        BUSY                 R       0      unit not idle
    0x004           STATUS              1        TABLE_LOADED         R       0      the disparity table has been written since
-                                                                                    the last reset or memory test
-   0x004           STATUS              2        MBIST_RUNNING        R       0      memory test started and not done
+                                                                                    the last reset or since a memory test began
+                                                                                    to run
+   0x004           STATUS              2        MBIST_RUNNING        R       0      a memory-test start has been taken and
+                                                                                    ``mbist_done`` has not yet risen, the wait
+                                                                                    for accepted commands included
    0x004           STATUS              3        MBIST_DONE           R       0      value of ``mbist_done``
    0x004           STATUS              4        MBIST_FAIL           R       0      value of ``mbist_fail``
    0x004           STATUS              8        AXI_ERROR            W1C     0      a beat with RRESP not OKAY was received
@@ -274,10 +286,11 @@ macro index of MBIST_FAIL_MAP and MBIST_FIRST_FAIL is given in the
 specification, table 9. When several macros fail on the same read, MACRO holds
 the lowest index.
 
-TABLE_LOADED is set by every TABLE_DATA_HIGH write and cleared by reset and by
-the start of each memory test. A single write sets it, so software loads all 256
-entries before the first command. The effect of base and size writes on the
-caches is given in section 9.3.
+TABLE_LOADED is set by every TABLE_DATA_HIGH write and cleared by reset and
+when a memory test begins to run, after the accepted commands have finished
+(section 7). A single write sets it, so software loads all 256 entries before
+the first command. The effect of base and size writes on the caches is given in
+section 9.3.
 
 TEXTURE_PROBES and TEXTURE_MISSES count the work of the texture cache since
 the last reset or CLEAR_STATISTICS, for software that sizes the memory
@@ -324,22 +337,24 @@ stitched.
 
 A write is performed only while the unit is idle, which means that no accepted
 command is unfinished, no fill is outstanding and the output buffer is empty.
-Once the unit sees the write request, ``cmd_ready`` falls, and commands accepted
-before it fell run to completion with the old settings. The write is then
-performed and acknowledged, ``cmd_ready`` rises again, and every command
-accepted after that uses the new settings. This holds for PICTURE_SIZE, the
-base registers, the table registers and CONTROL alike, so a table write never
-meets a table read and a configuration change never meets a command. The write
-waits as long as the output is stalled, so reconstruction must keep taking
-beats for the write to complete. Reads are served at once, with commands in
-flight and during the memory test, and BUSY then reads 1.
+Once the unit has decoded the write request, ``cmd_ready`` falls (section 2),
+and commands accepted before it fell run to completion with the old settings.
+The write is then performed and acknowledged, ``cmd_ready`` rises again, and
+every command accepted after that uses the new settings. This holds for
+PICTURE_SIZE, the base registers, the table registers and CONTROL alike, so a
+table write never meets a table read and a configuration change never meets a
+command. The write waits as long as the output is stalled, so reconstruction
+must keep taking beats for the write to complete. Reads are served at once,
+with commands in flight and during the memory test. BUSY follows the idle
+defined here, so it reads 1 while a memory test waits for accepted commands and
+0 while the test runs alone.
 
 9.2 Register writes during the memory test
 ------------------------------------------
 
 A write that arrives while a memory test is pending or running stays pending
 and unacknowledged until ``mbist_done`` has risen, and is then performed. The
-test clears TABLE_LOADED when it starts, before any pending write is
+test clears TABLE_LOADED when it begins to run, before any pending write is
 performed, so table writes held during the test load the table again. A write
 of CONTROL.MBIST_START that waits in this way starts a second test once the
 first is done. When a pin start and a write become ready in the same cycle the
@@ -365,8 +380,9 @@ high. Every accepted command finishes and gives all its beats before the test
 runs, so the longest wait is the drain of the accepted commands. A command
 waiting at the port is accepted after ``mbist_done`` rises, with the table not
 loaded, so its samples are unspecified. The SoC therefore holds commands back
-from the start of a memory test until it has loaded the table again. A pin start while a test runs is ignored. The test uses every macro,
-so no functional access meets it.
+from the start of a memory test until it has loaded the table again. A pin
+start while a start is pending or a test runs is ignored. The test uses every
+macro, so no functional access meets it.
 
 9.5 Fill writes against bank reads
 ----------------------------------
@@ -524,8 +540,11 @@ acknowledge from completing its first access after the reset.
 ``rst_n`` is released through a two-stage synchronizer, so the internal reset
 ends on the second rising edge of ``clk`` after ``rst_n`` rises, or on the
 third when the release meets the first edge. No port accepts a transfer before
-then. A command held at the port and a register request raised after ``rst_n``
-rises are both taken in the first cycles that the unit can take them.
+then. ``cmd_ready`` rises on the first ``clk`` edge after the internal reset
+ends, which is the third edge after ``rst_n`` rises, the fourth when the release
+meets the first edge, and the first with ``test_mode`` at 1. A command held at
+the port is taken on the next edge. A register request raised before the
+internal reset ends is served as if it rose at that end (section 5).
 
 10.3 Every interface in reset
 -----------------------------
@@ -539,7 +558,8 @@ Table 7 gives what a reset does at each interface.
    ==============  ===================================================================================
    commands        ``cmd_ready`` falls with ``rst_n``. Accepted commands are dropped and their
                    remaining beats never come. A command held on the port with ``cmd_valid`` high
-                   may stay there and is accepted after the reset.
+                   may stay there and is accepted after the reset, with PICTURE_SIZE at its reset
+                   value (section 2).
    output          ``pred_valid`` falls with ``rst_n``, withdrawing a beat that was not taken. The
                    rest of the command never comes and no ``pred_last`` ends it, so reconstruction
                    drops the partial command.

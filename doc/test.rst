@@ -229,7 +229,8 @@ are given in the interface specification, sections 5 and 6.
    ========================  =====  ============================================================
    ``mbist_done``            1      1 from the end of a test until the next start or reset
    ``mbist_fail``            1      1 with ``mbist_done`` when any macro failed
-   STATUS (0x004)            2      MBIST_RUNNING, test started and not done
+   STATUS (0x004)            2      MBIST_RUNNING, a start has been taken and ``mbist_done``
+                                    has not yet risen
    STATUS (0x004)            3      MBIST_DONE, value of ``mbist_done``
    STATUS (0x004)            4      MBIST_FAIL, value of ``mbist_fail``
    MBIST_FAIL_MAP (0x018)    16:0   bit m set when macro m failed
