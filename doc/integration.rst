@@ -453,3 +453,53 @@ typical-only macro model are estimates.
                                        database is off, because its detailed router did not converge; hold
                                        margin comes from the repairs before routing and from swaps after it.
    ==================================  =========================================================================
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the texture-cache statistics (TEXTURE_PROBES, TEXTURE_MISSES
+and CONTROL.CLEAR_STATISTICS, section 5 and interface specification, sections
+6 and 9.10) as an ECO on the routed block of release 1.0. The outline, the
+pins, the floorplan, the macros and the clock tree's cells stay, so the
+abstract ``bvsp.lef`` is byte for byte release 1.0's and the SoC floorplan
+needs no change. The netlists, timing models, parasitics, constraints, DEF,
+GDS and scan chain map change and are replaced. ``make signoff`` writes
+release 1.1's views into ``build/eco/views/``, with the files and generators
+of table 7.
+
+The 65 new registers sit on existing leaves of the clock tree, at most two on
+a leaf and none on a leaf that clocks a macro or a collar, and join the scan
+chains at 8 or 9 flops a chain. The memory test and its map are unchanged. A
+release 1.0 driver runs unchanged, since the two new addresses read 0 in
+release 1.0 and CLEAR_STATISTICS was a bit that ignored writes.
+
+Release 1.1 is not yet released. Table 11 gives the preliminary figures of run
+r022, which ended in SIGNOFF PASS in all three modes with every own check of
+the project passing but reused the start stages of an earlier run, against
+those of run r017, release 1.0.
+
+.. table:: Table 11  Figures of release 1.1 (preliminary) against release 1.0
+
+   ===========================  ============================  ============================
+   figure                       release 1.0, run r017         release 1.1, run r022
+   ===========================  ============================  ============================
+   abstract ``bvsp.lef``        md5 2ec88814...               the same file
+   cells                        75,953                        77,315 (1,362 added, 1
+                                                              resized, none removed or
+                                                              moved)
+   flops in the scan chains     14,677, chains of 1,834 and   14,742, chains of 1,842 and
+                                1,835                         1,843
+   memory test, start to done   5,135 cycles                  5,135 cycles
+   insertion delay, skew, SS    326.5 ps, 56.1 ps             325.8 ps, 53.5 ps
+   insertion delay, skew, TT    256.8 ps, 46.4 ps             256.1 ps, 44.3 ps
+   insertion delay, skew, FF    221.3 ps, 41.4 ps             220.6 ps, 39.5 ps
+   clock-gate CLK slew at TT    50.2 ps                       49.0 ps
+   setup at SS                  +15.4 ps                      +5.1 ps
+   hold at FF inside the block  +6.9 ps                       +8.9 ps
+   static IR drop, worst rail   1.60%                         1.60%
+   power at TT, workload        112.0 mW                      112.1 mW
+   ===========================  ============================  ============================
+
+IR drop and power rest on the typical-only macro model and are estimates.
+Hold is the margin beyond the 10 ps hold uncertainty, and the cells are those
+of the clock check's count.
