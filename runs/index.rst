@@ -35,6 +35,7 @@ the stage reached does not produce.
    r020   2026-12-26  a4c9a16   sign-off    +12.2     0         +5.8    0         0       --
    r021   2026-12-26  63e8c1b   eco route   --        --        --      0         47      --
    r022   2026-12-27  649b913   sign-off    +5.1      0         +8.9    0         0       --
+   r023   2026-12-27  976e268   eco route   --        --        --      --        --      --
    =====  ==========  ========  ==========  ========  ========  ======  ========  ======  ==========
 
 Run r001 used the working tree of 9e6a838 with an earlier edit of the texture
@@ -181,6 +182,13 @@ the clock tree's nets without a non-default rule; its routing converged in
 modes with every own check passing (hold margin +8.9 ps at FF, clock-gate
 CLK slew 49.0 ps at TT). The row's setup and hold are sign-off's worst. Its
 record is r022_release_1_1_tree_wires.rst.
+
+Run r023 is ``make signoff`` of commit 976e268 from a clean checkout with an
+empty build folder, meant as release 1.1's release run. It rebuilt the start
+equal to run r017's by md5 and reached the ECO's global-route result of run
+r022, but its machine took 2.4 to 3.2 times as long for each stage, and it
+was stopped at 13:23:48 in the first pass of the ECO's detailed routing.
+Its record is r023_release_1_1_slow_machine.rst.
 
 The bench and mutant runs on the RTL are recorded in
 b001_bench_and_mutants.rst, with the eight surviving mutants that still need
